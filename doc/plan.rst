@@ -1,0 +1,459 @@
+marmande-pqs specification
+==========================
+
+marmande-pqs (top module ``pqs``) is the point-query deformable sampler of the
+lidar-camera fusion SoC. A query carries a 3D reference point, an output index
+and four level weights. The block projects the point into each of six cameras,
+samples every view that sees it trilinearly at four grid levels of that
+camera's feature volume, and sums the weighted samples into 32 channels. It is
+hardened as one ASAP7 macro that runs at 1.125 GHz (889 ps), with ten fakeram
+SRAMs. The SoC carries two instances, each serving half of the bird's-eye-view
+query grid.
+
+This document is the specification. It is bit-exact: the reference model
+(``model/pqs_model.py``) implements it, and the testbench checks the RTL
+against the model. Ports and registers are specified in the interface
+specification (doc/interface.rst).
+
+Data flow
+---------
+
+Queries arrive in z order on the query port and are written into a 256-entry
+circular queue held in two SRAMs, point and index in the query SRAM and the
+four weights in the weight SRAM. Each query is projected once. The six
+projection units read the point at the queue's lookahead pointer, and the
+visibility filter writes the query's visible views, with their level-0
+coordinates, its view count and its index, into the projected-query buffer
+(eight entries). The pager walks that buffer ahead of the sampler, works out
+which slab pages each sample touches and requests those that are not
+resident. The sampler takes the oldest buffer entry, reads its weights at the
+head of the queue, and issues one sample every 32/LANES cycles to the eight
+slab banks. The eight corner words pass through the corner crossbar into the
+lanes, which interpolate, weight and accumulate. Every query, including one
+that no camera sees, sends an end-of-query token down the lanes. On that token
+the sums are saturated and leave on the result port, in query order.
+
+Samples are taken in a fixed order: for each visible camera in increasing
+camera number, levels 0, 1, 2 and 3. A query seen by ``n`` cameras has
+``4 n`` samples.
+
+Number formats
+--------------
+
+============== ======================================================
+Quantity       Format
+============== ======================================================
+x, y, z        16-bit signed, 1/128 m
+coefficient    12-bit signed, four fraction bits (Q7.4)
+level weight   8-bit unsigned
+feature        INT8 (signed), 32 channels per voxel
+u, v, d        unsigned, four fraction bits (voxel units)
+accumulator    24-bit signed
+result         INT16, saturated
+============== ======================================================
+
+In the formulas below ``>>`` is an arithmetic (flooring) shift of a signed
+value, ``/`` between integers truncates, and every intermediate is exact.
+
+Projection
+----------
+
+Camera ``c`` has twelve coefficients ``C[r][k]`` (row ``r`` = u, v, w; column
+``k`` = 0 to 3). For a point (x, y, z):
+
+.. code-block:: text
+
+   A_r = C[r][0] * x + C[r][1] * y + C[r][2] * z + C[r][3] * 128
+
+``A_r`` fits 29 bits signed. ``A_w`` is the depth with eleven fraction bits
+when the w row holds depth voxels per metre, and the u and v rows give the
+image position as ``A_u / A_w`` and ``A_v / A_w``.
+
+If ``A_w <= 0`` the view is behind the camera and is dropped. Otherwise the
+reciprocal of ``W = A_w`` is formed from a table and one Newton step:
+
+.. code-block:: text
+
+   k   = floor(log2(W))                      0 <= k <= 27
+   M   = W << (15 - k)       if k <= 15      16 bits, M[15] = 1
+   M   = W >> (k - 15)       if k > 15       (truncating)
+   i   = M[14:7]
+   T0  = floor(2^31 / (2^15 + 128 i + 64))   table entry, 16 bits unsigned
+   e   = M * T0                              32 bits unsigned
+   t   = (2^32 - e) >> 16                    16 bits unsigned
+   R   = min(65535, (T0 * t) >> 15)
+
+``R`` approximates ``2^(16 + k) / W``. The table has 256 entries, from
+``T0(0) = 65408`` to ``T0(255) = 32800``, and holds exactly the values of the
+formula (``model/pqs_model.py`` prints them). Then:
+
+.. code-block:: text
+
+   s  = max(0, k - 5)
+   a  = A_u >> s
+   b  = A_v >> s
+   p  = 12 + k - s                           17 when k >= 5
+   u0 = (a * R) >> p                         only when 0 <= a < 2^17
+   v0 = (b * R) >> p                         only when 0 <= b < 2^17
+   d0 = A_w >> 7
+
+The view is dropped if ``a`` or ``b`` lies outside ``[0, 2^17)``. ``u0``,
+``v0`` and ``d0`` are level-0 voxel coordinates with four fraction bits. For
+example a point straight ahead of a camera whose w row is
+``(0, 0, 16, 0)`` (one depth voxel per metre along z) at z = 10 m
+(z = 1280) gives ``A_w = 20480``, ``k = 14``, ``d0 = 160`` (10.0 voxels).
+
+Each projection unit iterates over two shared multipliers of 18 x 18 bits,
+each with two pipeline stages, and takes a new point at least every eight
+cycles. The six units run in lockstep on the same point.
+
+Visibility
+----------
+
+The volume has the same size for every camera, set by the ``VOLUME``
+register in level-3 pages per axis. With ``P_x = VOLUME.size_x + 1`` (1 to
+64), level ``L`` is ``S_x(L) = 4 P_x 2^(3 - L)`` voxels wide, so level 0 is at
+most 2,048 voxels, and likewise for y (v) and z (d). A view is visible when it
+was not dropped by the projection and
+
+.. code-block:: text
+
+   u0 < 16 S_x(0)   and   v0 < 16 S_y(0)   and   d0 < 16 S_z(0)
+
+The view count ``n`` is the number of visible views (0 to 6). The visibility
+filter writes one buffer entry per query, with the index, the visible mask,
+``n`` and ``u0``, ``v0``, ``d0`` of every camera (15 bits each; only visible
+cameras' values are used).
+
+Level scaling and corners
+-------------------------
+
+At level ``L`` the coordinate is ``u_L = u0 >> L`` (four fraction bits kept),
+the base voxel is ``X = u_L >> 4`` and the fraction ``f_x = u_L[3:0]``, and
+likewise ``Y``, ``f_y`` from ``v0`` and ``Z``, ``f_z`` from ``d0``. Because
+``u0 < 16 S_x(0)``, ``X <= S_x(L) - 1``.
+
+The upper corner of an axis is ``X + 1``. Where ``X + 1 = S_x(L)`` the upper
+corner lies outside the level, and that axis is *clamped*: its fraction is
+taken as zero, and its outer corners are neither looked up, requested, waited
+for nor read. The lanes take a clamped corner's data as zero, and because the
+fraction is zero the result equals the inner corner. For example, with
+``S_x(0) = 256``, ``u0 = 252.0`` gives ``X = 31`` at level 3, and the level-3
+grid is 32 voxels wide, so voxel 32 is never requested.
+
+Corner ``c`` (0 to 7, ``c = {dz, dy, dx}``) is voxel ``(X + dx, Y + dy,
+Z + dz)``. A sample's pages are the distinct pages of its unclamped corners.
+The page of voxel ``(X, Y, Z)`` is ``(X >> 2, Y >> 2, Z >> 2)``, so a sample
+touches one, two, four or eight pages.
+
+The sample's weight is ``q_L = w_L / n`` (truncating), from the query's
+level-``L`` weight.
+
+Slab storage
+------------
+
+A page is the 4 x 4 x 4 voxels of one camera's grid at one level, named by the
+32-bit page number ``{camera[2:0], level[1:0], Z>>2 [8:0], Y>>2 [8:0],
+X>>2 [8:0]}``. Eight page slots hold eight pages in eight 256 x 64 bank SRAMs.
+Voxel ``(X, Y, Z)`` of a page is stored in bank ``{Z[0], Y[0], X[0]}`` at
+sub-block ``{Z[1], Y[1], X[1]}``; its 32 channels are words 0 to 3, with
+channel ``8 w + j`` in byte ``j`` of word ``w``. The bank address is
+``{slot[2:0], sub[2:0], word[1:0]}``.
+
+A sample's corners differ by one in each axis, so they always fall in
+distinct banks. Bank ``b`` serves corner ``b XOR {Z[0], Y[0], X[0]}`` of the
+base voxel, so the crossbar is a three-level butterfly controlled by the base
+voxel's parity.
+
+Paging rules
+------------
+
+Each slot holds a tag (the page number), a state (free, filling or
+resident), the sequence number of the last sample that uses it (8 bits) and
+an in-use bit. All slots are free after reset and after an invalidate
+command.
+
+The pager numbers samples with an 8-bit sequence number in the order in which
+the sampler will take them, and looks up each distinct page of each sample,
+one page per cycle:
+
+- A hit (a slot in any state whose tag matches) sets the slot's last use to
+  this sample and sets in-use.
+- A miss takes the lowest-numbered free slot, else the lowest-numbered
+  resident slot that is not in use. The slot gets the tag, state filling,
+  last use and in-use, and the page is requested on the slab request port.
+  With no such slot the pager waits and tries the same page again.
+
+The sampler takes samples strictly in sequence order. It starts sample ``s``
+only when the pager has finished every lookup of ``s`` and every page of
+``s`` is in a resident slot. A sample *completes* when the sampler issues its
+last bank read. On completion the sampler clears in-use on every slot whose
+last use equals ``s``. If a pager hit and a completion meet on one slot in the
+same cycle, the hit wins: in-use stays set and last use takes the new number.
+A slot with in-use set is never reallocated, so a page cannot be replaced
+while a looked-up sample still needs it.
+
+The number of samples that have been looked up but not completed is at most
+the projected-query buffer's 8 queries of at most 24 samples, which is 192.
+That is less than the 256 sequence numbers, so the equality compare is never
+ambiguous, and a slot that sits unused across a wrap of the sequence number is
+still reclaimable through its in-use bit. A sample needs at most eight pages,
+and its pages were requested before any later sample's, so the oldest waiting
+sample can always finish once its refills return.
+
+Refills return in request order, 64 beats a page. Beat ``i`` (0 to 63)
+carries voxel ``(X, Y, Z)`` of the page with ``X = {i[3], i[0]}``,
+``Y = {i[4], i[1]}``, ``Z = {i[5], i[2]}``, so beat ``i`` goes to bank
+``i[2:0]`` and consecutive beats fall in different banks. Channel ``c`` is in
+bits ``[8c+7:8c]`` of the beat. ``pqs_refill`` writes each beat's four words
+into its bank in cycles in which the sampler does not read that bank, and the
+slot turns resident only in the cycle after the last word of beat 63 has been
+written. At LANES = 8 the sampler reads every bank in every sampling cycle, so
+refill writes wait for cycles in which the sampler is stalled or idle.
+
+The invalidate command (``CTRL.invalidate``) sets every slot free. It is
+accepted only while the block is disabled and idle. Tags carry no frame
+number, so software must issue it whenever the feature volumes change, or
+pages of the previous frame keep hitting.
+
+Sampling
+--------
+
+A sample takes ``32 / LANES`` cycles. In its first cycle and every
+``8 / LANES`` cycles after, the sampler reads word ``w`` (0, 1, 2, 3) of every
+unclamped corner from its bank. The cycle after each read, the crossbar puts
+the eight corner words into the lanes' feature registers: lane ``l`` takes
+bytes ``l, l + LANES, ...`` of every corner, and over the next ``8 / LANES``
+cycles processes one of them a cycle, so that lane ``l`` handles channels
+``c`` with ``c mod LANES = l``. A clamped corner's bytes are loaded as zero.
+
+With pages resident, samples follow each other without a gap, also across
+query boundaries. The sampler reads the next query's weights and divides
+them by its view count while the current query is sampled. The end-of-query
+token travels with a query's last sample. A query with no visible view sends
+its token alone, which takes one sampler cycle.
+
+Interpolation and accumulation
+------------------------------
+
+For each channel the lane computes seven lerps, along x, then y, then z:
+
+.. code-block:: text
+
+   lerp(a, b, f) = a + (((b - a) * f + 8) >> 4)        f in 0..15
+
+   x_{dz,dy} = lerp(F{dz,dy,0}, F{dz,dy,1}, f_x)         four lerps
+   y_{dz}    = lerp(x_{dz,0}, x_{dz,1}, f_y)             two lerps
+   s         = lerp(y_0, y_1, f_z)                       one lerp
+
+where ``F{dz,dy,dx}`` is the INT8 feature of corner ``{dz, dy, dx}``. The
+rounding is half up, and every lerp result lies between its two inputs, so
+``s`` is INT8. The lane then adds ``s * q_L`` (a 16-bit signed product) to the
+channel's 24-bit accumulator. A query has at most 24 samples of at most
+``128 * 255`` in magnitude, so the accumulator cannot overflow.
+
+On the end-of-query token each channel's result is its accumulator saturated
+to ``[-32768, 32767]``, and the accumulator restarts from zero for the next
+query. A query with no visible view gives 32 zeros.
+
+Results
+-------
+
+``pqs_result`` holds one query's result and sends it as four beats. Beat
+``k`` carries channels ``8k`` to ``8k + 7``, channel ``8k + j`` in
+``result_data[16j+15:16j]``. ``result_index`` is the query's index on every
+beat, and ``result_last`` is set on beat 3. While the result port is
+backpressured and the buffer is full, the lanes and then the sampler stall.
+
+Through bus
+-----------
+
+``pqs_through_bus`` carries the 512-bit bus from the camera backbone to the
+BEV decoder through two flop stages, so ``through_out_valid`` and
+``through_out_data`` equal ``through_in_valid`` and ``through_in_data`` of
+exactly two cycles before. The bus has no reset, so a reset of the block
+neither drops nor delays its traffic, and ``through_out_valid`` is known two
+cycles after ``through_in_valid`` is. Each stage's data flops are clock gated
+by the valid bit entering that stage, and the valid flops are never gated, so
+the data of an invalid beat is whatever the stage last held.
+
+Configuration and control
+-------------------------
+
+The AHB-Lite slave runs on hclk, and the registers (``pqs_config``) on clk.
+Each access crosses by a four-phase request and acknowledge handshake through
+two-flop synchronizers. Address, write data and direction are held in hclk
+registers while the request is up, and read data and the response in clk
+registers until the acknowledge falls. The held registers have no reset, so a
+reset on one side cannot change what the handshake delivers. The slave holds
+``ahb_hreadyout`` low until the acknowledge returns.
+
+Writes to the coefficients and the volume size are accepted only while the
+block is disabled and idle, because a change while queries are projected or
+pages are held would mix two configurations. Other such writes get an ERROR
+response and change nothing. The interface specification lists every
+register and response.
+
+When ``CTRL.enable`` is cleared, the query port stops accepting queries, and
+everything already accepted is projected, sampled and sent. ``STATUS.idle``
+is set when the queue and the projected-query buffer are empty, the
+projection, sampler, lanes and result buffer are empty and no slab request or
+refill is outstanding.
+
+Clocks, resets and modes
+------------------------
+
+===== ======= ============================= ============================
+Clock Port    Period                        Domain
+===== ======= ============================= ============================
+clk   ``clk`` 889 ps (func), 10 ns (test)   everything but the AHB slave
+hclk  ``hclk`` 2.5 ns (func), 10 ns (test)  ``pqs_ahb_slave``
+===== ======= ============================= ============================
+
+The modes are ``func``, ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) and
+``capture`` (``scan_en`` = 0, ``test_mode`` = 1). clk and hclk are
+asynchronous in every mode, and there are no clock muxes.
+
+Each domain has a reset synchronizer, two flops clocked by the domain's
+clock. In functional mode both the assertion and the release of the reset
+are synchronized, so the block enters reset at a clock edge and the
+handshake outputs never change between edges. Every other flop takes a
+synchronous reset from the synchronizer, so all of them can be scan flops,
+and no flop has an asynchronous reset. In ``test_mode`` the reset port drives
+the synchronous reset directly.
+
+The block is in reset from the second clk edge at which ``rst_n`` is sampled
+low. A transfer on a port completes only at an edge at which the logic behind
+it is not in reset, and the four handshake outputs (``query_ready``,
+``slab_refill_ready``, ``result_valid``, ``slab_request_valid``) are gated
+with the registered reset, so no port accepts or offers a transfer while in
+reset. A reset discards every query, page and result in the block, including
+any accepted in the two cycles before it took effect.
+
+The slab source and the result sink share ``rst_n`` with the block, because
+refill beats carry no tag: a core reset must empty the source's queue of
+requested pages too, or beats of old requests would fill new slots. The
+integration notes say so.
+
+While clk is in reset, the AHB slave answers every access with an ERROR
+response. While hclk is in reset, its request is low, so the clk side
+completes or abandons the half-finished handshake on its own. An access that
+overlaps a clk reset gets an ERROR response, and whether its write took effect
+is not defined, since software must reprogram the block after a reset.
+
+Minimum reset lengths:
+
+================== ======================================================
+Reset              Minimum low time
+================== ======================================================
+``rst_n`` alone    4 clk cycles and 3 hclk cycles
+``hresetn`` alone  4 hclk cycles and 3 clk cycles
+both together      the longer of the two, overlapping by at least 4 clk
+                   and 4 hclk cycles
+================== ======================================================
+
+Four cycles cover the two synchronizer stages, one cycle in reset for every
+synchronous flop and one cycle of margin. The other clock's cycles cover the
+far side's two-flop synchronizer of the handshake, so that a request or
+acknowledge raised before the reset is seen to fall.
+
+Clock gating and scan
+---------------------
+
+Clock gates (ICGx1 cells behind ``pqs_clock_gate``, with their test enable on
+``scan_en``) cover the through-bus data stages, the lane stages and
+accumulators, the projection registers and the configuration registers. A
+stage's data flops are gated by the valid bit entering that stage, and valid
+flops are never gated.
+
+Full scan uses ASAP7 SDFH flops, swapped in after synthesis by our own odb
+script, in chains of at most 500 flops stitched by location. The hclk flops
+form a chain of their own, and no chain ends on a synchronizer's first stage.
+``scan_in`` and ``scan_out`` are ports of the RTL, with ``scan_out`` tied low
+until the chains are stitched.
+
+Unit interfaces
+---------------
+
+The units meet at the boundaries below; everything else is inside one unit.
+Valid and ready follow the usual rule (a transfer in every cycle in which
+both are high).
+
+============================== ==============================================
+Boundary                       Signals
+============================== ==============================================
+queue to projection            ``point_request`` (projection), ``point_valid``
+                               two cycles later with ``point_data[63:0]``
+                               (x, y, z, index from bit 0), ``point_available``
+                               (lookahead behind tail)
+projection to visibility       ``projected_valid``, ``projected_index``,
+                               ``view_ok[5:0]``, ``u0``, ``v0``, ``d0``
+                               (``[5:0][14:0]`` each)
+visibility to pager, sampler   ``buffer_valid[7:0]``, ``buffer_head[2:0]``,
+                               two read ports (``*_select[2:0]`` to
+                               ``*_entry``), ``query_release`` from the sampler
+queue to sampler               ``weight_request`` (sampler), ``weight_valid``
+                               two cycles later with ``weight_data[31:0]``;
+                               ``query_release`` advances the head
+pager to sampler, refill       slot table (tag, state, last use, in-use),
+                               ``lookup_sequence`` (next sample to look up),
+                               resident and completion updates
+sampler to banks, crossbar     per bank read enable and address, crossbar
+                               parity, clamp mask, word number
+crossbar to lanes              corner words, load strobe, sample fractions,
+                               weight, end-of-query flag
+lanes to result                per channel result and write strobe
+config to units                ``enable``, ``invalidate``, volume sizes,
+                               coefficients, and ``idle`` from every unit
+============================== ==============================================
+
+Floorplan
+---------
+
+The die is a 5:4 rectangle at 53% starting utilization, counting standard
+cells after scan insertion and macros over the core. The plan's estimate was
+7,400 um2 of cells and 6,670 um2 of macros (ten fakerams: nine 256 x 64 at
+16.72 x 42.0 um and one 256 x 32 at 8.36 x 42.0 um), which gives a core of
+about 182 x 146 um. The outline is fixed at RTL freeze from the measured area.
+
+The eight slab banks form a 2 x 4 block centred on the north edge, about 95 x
+85 um. Each row holds two mirrored pairs whose pin edges face one of two
+vertical channels, 12 to 16 um wide, that run the full height of the block,
+so each channel serves four banks and holds their ports, hold buffers and the
+first crossbar level. Halos around the banks are 1 um or less. Refill and
+request pins spread along the north edge over the block, where M5 is free
+above the SRAMs but for their supply straps.
+
+The crossbar and the lane columns sit under the bank block, one column per
+lane, with the lane registers placed in bit order by our slice-placement
+script and the carry running up the column. The sampler sits between the
+lanes and the west channel, and the result buffer between the lanes and the
+south edge. The query and weight SRAMs are in the south-west corner with
+their pins facing east, ingress and queue beside them, and the projection
+units, the visibility filter and the pager north of them. The AHB slave and
+the configuration registers are in the south-east.
+
+The through bus enters on M4 along the west edge and leaves along the east
+edge at the height of the bank block. Stage-one flops stand in a strip along
+the west edge and stage-two flops along the east edge, so each port hop is
+short and the full-width hop gets a whole cycle. Over the bank block that hop
+runs on M6, where the 85 um block height gives about 1,300 tracks for 513
+wires, and it needs no repeaters (about 2 kOhm and 30 fF end to end).
+
+Signals route on M2 to M7. The supply mesh is on M8 and M9 with the block's
+supply pins on M9, over the M1 and M2 rails. The SRAMs' M4 supply stripes are
+joined by M5 straps over each bank that meet the M8 straps through a few via
+stacks, so that M6 over the banks stays free for the through bus. Static IR
+drop must stay within 2% per rail at the workload's power, with 3 mW per
+SRAM.
+
+Timing plan
+-----------
+
+The bank read is the critical path and cannot be pipelined: 240 ps of SRAM
+clock to output (218 ps typical with the 10% derate for a typical-only
+view), the three butterfly levels and up to 150 um of wire into a lane
+feature register, about 620 ps of the 862 ps left after uncertainty. The
+fakeram views are typical only, so every figure that rests on them is an
+estimate. Multipliers wider than 8 x 8 take two stages. LVT is the base
+flavour, with SLVT held to at most 28% of cells.
