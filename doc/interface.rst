@@ -172,7 +172,7 @@ Address     Name                Access Contents
                                        slots
 0x008       ``VOLUME``          RW     [5:0] size_x, [13:8] size_y, [21:16]
                                        size_z: level-3 pages per axis minus one
-0x00C       ``ID``              RO     0x5051_5301
+0x00C       ``ID``              RO     [31:8] 0x505153, [7:0] LANES
 0x100 +     ``COEF[c][r][k]``   RW     [11:0] coefficient, signed; reads give
 0x40 c +                               the 12 bits, zero-extended
 4 (4 r + k)
