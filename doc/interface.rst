@@ -218,8 +218,11 @@ through bus and every other port       independent
 Resets
 ------
 
-Each reset is asserted asynchronously by its port and takes effect at the
-second following edge of its clock, and is released the same way. The
+Each reset port is sampled by a two-flop synchronizer in its clock's domain,
+so the reset is asserted and released inside the block at the second edge
+of that clock at which the port has its new level. A transfer can still
+complete at the first two clk edges at which ``rst_n`` is low, and none
+completes at the third or any later edge while the block is in reset. The
 minimum low times are in the specification (doc/plan.rst, Clocks, resets and
 modes): ``rst_n`` at least 4 clk and 3 hclk cycles, ``hresetn`` at least 4
 hclk and 3 clk cycles.
@@ -228,7 +231,7 @@ hclk and 3 clk cycles.
 Reset                     What is seen
 ========================= ===================================================
 ``rst_n`` alone           query, result, slab request and refill ports stop
-                          at the second clk edge and stay closed; every query,
+                          from the third clk edge and stay closed; every query,
                           page and result in the block is dropped; registers
                           return to zero; AHB accesses get ERROR until the
                           reset has ended and been seen by hclk; the through

@@ -322,8 +322,11 @@ synchronous reset from the synchronizer, so all of them can be scan flops,
 and no flop has an asynchronous reset. In ``test_mode`` the reset port drives
 the synchronous reset directly.
 
-The block is in reset from the second clk edge at which ``rst_n`` is sampled
-low. A transfer on a port completes only at an edge at which the logic behind
+The first clk edge at which ``rst_n`` is low loads the first synchronizer
+flop, the second loads the second, and the block is in reset from then on. A
+transfer can therefore still complete at the first two edges at which
+``rst_n`` is low, and none completes at the third or any later edge until the
+reset has been released inside the block. A transfer on a port completes only at an edge at which the logic behind
 it is not in reset, and the four handshake outputs (``query_ready``,
 ``slab_refill_ready``, ``result_valid``, ``slab_request_valid``) are gated
 with the registered reset, so no port accepts or offers a transfer while in
