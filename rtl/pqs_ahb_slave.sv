@@ -1,0 +1,171 @@
+// AHB-Lite slave on hclk and the hclk side of the configuration handshake.
+// An accepted transfer holds its address and direction, takes the write data
+// in its first data-phase cycle and raises the request, then keeps
+// ahb_hreadyout low until the clk side acknowledges. Size and alignment
+// errors, and every access while clk is seen in reset, are answered here
+// without a handshake. A request is only raised once the acknowledge of the
+// one before has been seen low, so a late acknowledge is never taken for a
+// new access. ahb_hreadyout is low in reset and rises in the first cycle out
+// of it; the top forces it high while hresetn is asserted, so a master that
+// starts in the first cycle after hresetn rises waits in its address phase.
+module pqs_ahb_slave (
+  input  logic        hclk,
+  input  logic        hreset_n,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  output logic        config_request,
+  output logic        config_write,
+  output logic [11:0] config_address,
+  output logic [31:0] config_write_data,
+  input  logic        config_acknowledge,
+  input  logic [31:0] config_read_data,
+  input  logic        config_error,
+  input  logic        core_in_reset
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_DATA,
+    STATE_WAIT,
+    STATE_RESPOND,
+    STATE_ERROR_FIRST,
+    STATE_ERROR_SECOND
+  } state_t;
+
+  state_t      state_q;
+  logic        request_q;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic        write_q;
+  logic [11:0] address_q;
+  logic [31:0] write_data_q;
+  logic [31:0] read_data_q;
+  logic        acknowledge_sync;
+  logic        core_reset_sync;
+  logic        accept;
+  logic        local_error;
+
+  // Synchronizers
+  // The acknowledge resets to 1, so that after an hclk reset no request is
+  // raised before the real acknowledge has been seen low. Both synchronizers
+  // leave reset together, so the clk reset state is known by then.
+  pqs_synchronizer #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
+    .clk      (hclk),
+    .reset_n  (hreset_n),
+    .data_in  (config_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  pqs_synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_sync (
+    .clk      (hclk),
+    .reset_n  (hreset_n),
+    .data_in  (core_in_reset),
+    .data_out (core_reset_sync)
+  );
+
+  // Address phase
+  assign accept      = hreadyout_q && ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign local_error = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || core_reset_sync;
+
+  // Handshake and response
+  always_ff @(posedge hclk) begin
+    if (!hreset_n) begin
+      state_q     <= STATE_IDLE;
+      request_q   <= 1'b0;
+      hreadyout_q <= 1'b0;
+      hresp_q     <= 1'b0;
+    end else begin
+      case (state_q)
+        STATE_DATA: begin
+          if (core_reset_sync) begin
+            state_q <= STATE_ERROR_FIRST;
+            hresp_q <= 1'b1;
+          end else if (!acknowledge_sync) begin
+            state_q   <= STATE_WAIT;
+            request_q <= 1'b1;
+          end
+        end
+
+        STATE_WAIT: begin
+          if (acknowledge_sync) begin
+            request_q <= 1'b0;
+            if (config_error) begin
+              state_q <= STATE_ERROR_FIRST;
+              hresp_q <= 1'b1;
+            end else begin
+              state_q     <= STATE_RESPOND;
+              hreadyout_q <= 1'b1;
+            end
+          end else if (core_reset_sync) begin
+            state_q   <= STATE_ERROR_FIRST;
+            request_q <= 1'b0;
+            hresp_q   <= 1'b1;
+          end
+        end
+
+        STATE_ERROR_FIRST: begin
+          state_q     <= STATE_ERROR_SECOND;
+          hreadyout_q <= 1'b1;
+        end
+
+        default: begin
+          if (accept) begin
+            if (local_error) begin
+              state_q     <= STATE_ERROR_FIRST;
+              hreadyout_q <= 1'b0;
+              hresp_q     <= 1'b1;
+            end else begin
+              state_q     <= STATE_DATA;
+              hreadyout_q <= 1'b0;
+              hresp_q     <= 1'b0;
+            end
+          end else begin
+            state_q     <= STATE_IDLE;
+            hreadyout_q <= 1'b1;
+            hresp_q     <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Held transfer registers
+  // No reset, so that a reset on either side cannot change what a
+  // handshake in flight delivers.
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      write_q   <= ahb_hwrite;
+      address_q <= ahb_haddr;
+    end
+    if (state_q == STATE_DATA) begin
+      write_data_q <= ahb_hwdata;
+    end
+    if (state_q == STATE_WAIT && acknowledge_sync) begin
+      read_data_q <= config_read_data;
+    end
+  end
+
+  assign config_request    = request_q;
+  assign config_write      = write_q;
+  assign config_address    = address_q;
+  assign config_write_data = write_data_q;
+
+  assign ahb_hrdata    = read_data_q;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
+
+endmodule
