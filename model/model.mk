@@ -14,6 +14,7 @@ model_fault = -e 's/^  FAULT: 0;/  FAULT: $(1);/'
 # Generate, compile and run one model.
 # $(1) run name, $(2) model file, $(3) sed edits or empty, $(4) pass or error
 define model_run
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "model $(1): FAIL, $(MODEL_RUMUR) not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	$(if $(3),sed $(3) model/$(2).m > $(MODEL_DIR)/$(1).m && ! cmp -s model/$(2).m $(MODEL_DIR)/$(1).m,cp model/$(2).m $(MODEL_DIR)/$(1).m)
 	$(MODEL_RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
