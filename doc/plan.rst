@@ -177,8 +177,10 @@ The pager numbers samples with an 8-bit sequence number in the order in which
 the sampler will take them, and looks up each distinct page of each sample,
 one page per cycle:
 
-- A hit (a slot in any state whose tag matches) sets the slot's last use to
-  this sample and sets in-use.
+- A hit (a filling or resident slot whose tag matches) sets the slot's last
+  use to this sample and sets in-use. A free slot never hits, whatever its
+  tag still holds, because after an invalidate a hit on it would wait for a
+  page that is never requested.
 - A miss takes the lowest-numbered free slot, else the lowest-numbered
   resident slot that is not in use. The slot gets the tag, state filling,
   last use and in-use, and the page is requested on the slab request port.
@@ -210,6 +212,27 @@ into its bank in cycles in which the sampler does not read that bank, and the
 slot turns resident only in the cycle after the last word of beat 63 has been
 written. At LANES = 8 the sampler reads every bank in every sampling cycle, so
 refill writes wait for cycles in which the sampler is stalled or idle.
+
+The model check of these rules (doc/paging_model.rst) fixed the following
+details, which the RTL keeps:
+
+- The request FIFO has one entry per slot, so a miss never waits for the
+  request port. The refill's slot FIFO takes the slot when the request is
+  issued, and each buffered beat carries its slot and beat number to its
+  writes. The refill takes a beat only when its buffer has room.
+- The pager takes the next sample in the cycle of the previous sample's last
+  lookup. The sampler knows that the pager is done with sample ``s`` when
+  the pager's lookup sequence (the number it looks up next) is not ``s``,
+  which is exact because the pager is never more than 193 samples ahead.
+- The sampler decides to start from the registers of the current cycle,
+  finds each page's slot by tag, keeps those slots until the sample
+  completes, and may decide in the cycle of the previous completion, so that
+  samples follow without a gap.
+- A completion never meets an allocation on one slot (allocation needs
+  in-use clear), and an allocation never meets a refill write (the refill
+  writes only filling slots), so hit over completion is the only same-slot
+  priority. The last word's write and the change to resident happen at the
+  same edge, and the sampler sees both in the next cycle.
 
 The invalidate command (``CTRL.invalidate``) sets every slot free. It is
 accepted only while the block is disabled and idle. Tags carry no frame
