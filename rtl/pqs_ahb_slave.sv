@@ -5,9 +5,7 @@
 // errors, and every access while clk is seen in reset, are answered here
 // without a handshake. A request is only raised once the acknowledge of the
 // one before has been seen low, so a late acknowledge is never taken for a
-// new access. ahb_hreadyout is low in reset and rises in the first cycle out
-// of it; the top forces it high while hresetn is asserted, so a master that
-// starts in the first cycle after hresetn rises waits in its address phase.
+// new access.
 module pqs_ahb_slave (
   input  logic        hclk,
   input  logic        hreset_n,
@@ -86,7 +84,7 @@ module pqs_ahb_slave (
     if (!hreset_n) begin
       state_q     <= STATE_IDLE;
       request_q   <= 1'b0;
-      hreadyout_q <= 1'b0;
+      hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
     end else begin
       case (state_q)
