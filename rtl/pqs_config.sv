@@ -7,62 +7,62 @@
 module pqs_config #(
   parameter int LANES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  reset_n,
-  input  logic                  test_enable,
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              test_enable,
 
-  input  logic                  config_request,
-  input  logic                  config_write,
-  input  logic [11:0]           config_address,
-  input  logic [31:0]           config_write_data,
-  output logic                  config_acknowledge,
-  output logic [31:0]           config_read_data,
-  output logic                  config_error,
-  output logic                  core_in_reset,
+  input  logic              config_request,
+  input  logic              config_write,
+  input  logic [11:0]       config_address,
+  input  logic [31:0]       config_write_data,
+  output logic              config_acknowledge,
+  output logic [31:0]       config_read_data,
+  output logic              config_error,
+  output logic              core_in_reset,
 
-  output logic                  enable,
-  output logic                  invalidate,
-  output logic [17:0]           volume_size,
-  output logic [5:0][143:0]     coefficients,
+  output logic              enable,
+  output logic              invalidate,
+  output logic [17:0]       volume_size,
+  output logic [5:0][143:0] coefficients,
 
-  input  logic                  queue_idle,
-  input  logic                  visibility_idle,
-  input  logic                  pager_idle,
-  input  logic                  refill_idle,
-  input  logic                  sampler_idle,
-  input  logic                  result_idle,
-  input  logic [3:0]            resident_count
+  input  logic              queue_idle,
+  input  logic              visibility_idle,
+  input  logic              pager_idle,
+  input  logic              refill_idle,
+  input  logic              sampler_idle,
+  input  logic              result_idle,
+  input  logic [3:0]        resident_count
 );
 
   localparam logic [23:0] IDENTITY = 24'h505153;
 
-  logic                 request_sync;
-  logic                 acknowledge_q;
-  logic                 wait_low_q;
-  logic                 core_in_reset_q;
-  logic                 enable_q;
-  logic                 invalidate_q;
-  logic                 idle_q;
-  logic [17:0]          volume_q;
+  logic                   request_sync;
+  logic                   acknowledge_q;
+  logic                   wait_low_q;
+  logic                   core_in_reset_q;
+  logic                   enable_q;
+  logic                   invalidate_q;
+  logic                   idle_q;
+  logic [17:0]            volume_q;
   logic [5:0][11:0][11:0] coefficient_value;
-  logic [31:0]          read_data_q;
-  logic                 error_q;
+  logic [31:0]            read_data_q;
+  logic                   error_q;
 
-  logic                 access;
-  logic                 protected_ok;
-  logic                 select_control;
-  logic                 select_status;
-  logic                 select_volume;
-  logic                 select_identity;
-  logic                 select_coefficient;
-  logic [3:0]           camera;
-  logic [3:0]           coefficient_index;
-  logic                 access_error;
-  logic [31:0]          read_value;
-  logic                 volume_write;
-  logic [5:0][11:0]     coefficient_write;
-  logic                 volume_clock;
-  logic [5:0][11:0]     coefficient_clock;
+  logic                   access;
+  logic                   protected_ok;
+  logic                   select_control;
+  logic                   select_status;
+  logic                   select_volume;
+  logic                   select_identity;
+  logic                   select_coefficient;
+  logic [3:0]             camera;
+  logic [3:0]             coefficient_index;
+  logic                   access_error;
+  logic [31:0]            read_value;
+  logic                   volume_write;
+  logic [5:0][11:0]       coefficient_write;
+  logic                   volume_clock;
+  logic [5:0][11:0]       coefficient_clock;
 
   // Request synchronizer
   // Resets to 1 so that its reset value is not taken for the request being low.
