@@ -128,6 +128,7 @@ the projected-query buffer, eight entries with a write pointer and
 =================== ===== ===== ==============================================
 Port                Dir   Width Meaning
 =================== ===== ===== ==============================================
+``test_enable``     in    1     clock gates of the buffer entries
 ``volume_size``     in    18    ``VOLUME`` fields, z y x, 6 bits each
 ``point_*``         in/out      to the queue
 ``projection_*``    in/out      start, done, view_ok, u0, v0, d0 of the six
@@ -141,7 +142,7 @@ Port                Dir   Width Meaning
 ``idle``            out   1     buffer empty, nothing in projection
 =================== ===== ===== ==============================================
 
-An entry (``E`` = 297 bits) is, from bit 0: ``index[15:0]``,
+An entry (``E`` = 297 bits, of which 295 are used) is, from bit 0: ``index[15:0]``,
 ``view_mask[5:0]``, ``view_count[2:0]``, then for camera c = 0 to 5 the
 fields ``u0[14:0]``, ``v0[14:0]``, ``d0[14:0]`` at bit ``25 + 45 c``.
 

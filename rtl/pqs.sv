@@ -224,6 +224,7 @@ module pqs #(
   pqs_visibility u_visibility (
     .clk                (clk),
     .reset_n            (reset_n),
+    .test_enable        (scan_en),
     .volume_size        (volume_size),
     .point_available    (point_available),
     .point_request      (point_request),

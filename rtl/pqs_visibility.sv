@@ -6,6 +6,7 @@
 module pqs_visibility (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             test_enable,
   input  logic [17:0]      volume_size,
 
   input  logic             point_available,
@@ -46,8 +47,6 @@ module pqs_visibility (
   logic [5:0]        visible;
   logic [2:0]        view_count;
   logic [278:0]      result;
-  logic [15:0]       index_q  [8];
-  logic [278:0]      result_q [8];
   logic [7:0][296:0] entry;
 
   // Point requests
@@ -122,22 +121,37 @@ module pqs_visibility (
   end
 
   // Buffer entries
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      if (point_valid && start_pointer_q == 3'(slot)) begin
-        index_q[slot] <= point_data[63:48];
-      end
-      if (projection_done[0] && write_pointer_q == 3'(slot)) begin
-        result_q[slot] <= result;
-      end
-    end
-  end
+  // Each entry's result is written once per query, so it sits behind its own
+  // clock gate instead of a hold multiplexer on every bit.
+  for (genvar slot = 0; slot < 8; slot++) begin : gen_entry
+    logic [15:0]  index_q;
+    logic [278:0] result_q;
+    logic index_write;
+    logic result_write;
+    logic result_clock;
 
-  // Entry bits 296:295 are spare and read as zero.
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      entry[slot] = {2'b00, result_q[slot], index_q[slot]};
+    assign index_write  = point_valid && start_pointer_q == 3'(slot);
+    assign result_write = projection_done[0] && write_pointer_q == 3'(slot);
+
+    pqs_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_write),
+      .test_enable (test_enable),
+      .gated_clock (result_clock)
+    );
+
+    always_ff @(posedge clk) begin
+      if (index_write) begin
+        index_q <= point_data[63:48];
+      end
     end
+
+    always_ff @(posedge result_clock) begin
+      result_q <= result;
+    end
+
+    // Entry bits 296:295 are spare and read as zero.
+    assign entry[slot] = {2'b00, result_q, index_q};
   end
 
   assign buffer_valid  = valid_q;
