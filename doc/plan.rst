@@ -388,8 +388,8 @@ Clock gating and scan
 
 Clock gates (ICGx1 cells behind ``pqs_clock_gate``, with their test enable on
 ``scan_en``) cover the through-bus data stages, the lane stages and
-accumulators, the projection registers and the configuration registers. A
-stage's data flops are gated by the valid bit entering that stage, and valid
+accumulators, the projection registers, the projected-query buffer entries
+and the configuration registers. A stage's data flops are gated by the valid bit entering that stage, and valid
 flops are never gated.
 
 Full scan uses ASAP7 SDFH flops, swapped in after synthesis by our own odb
