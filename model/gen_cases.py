@@ -110,7 +110,7 @@ def front_rig():
 #   camera 0   A = (x, y - 25600, z), for small and negative W
 #   camera 1   W = z + 49152, from 2^14 to past 2^16, seeing only y <= 0
 #   camera 2   W = z + 114688, up to the depth limit
-#   camera 3   the front camera of the surround rig
+#   camera 3   W = 130 z, for d0 past 2^15
 #   camera 4   every coefficient at full scale, for the widest sums
 #   camera 5   A_u = 2047 x + z + 126976 and W = z, for the range of a and b
 # The volume is 256 x 128 x 64 voxels at level 0.
@@ -122,7 +122,7 @@ def edge_rig():
         [[1, 0, 0, 0], [0, 1, 0, -200], [0, 0, 1, 0]],
         [[512, 0, 0, 0], [0, -256, 0, 0], [0, 0, 1, 384]],
         [[2047, 0, 0, 0], [0, 1024, 0, 0], [0, 0, 1, 896]],
-        surround_rig()[0],
+        [[1000, 0, 0, 0], [0, 1000, 0, 0], [0, 0, 130, 0]],
         [[-2048, -2048, -2048, -2048], [2047, 2047, 2047, 2047], [2047, 2047, 2047, 2047]],
         [[2047, 0, 1, 992], [0, 2047, 1, 992], [0, 0, 1, 0]],
     ]
@@ -444,7 +444,7 @@ def edge_points(config):
         model.check_visible(projected, config)
         return projected
 
-    def reach(camera, point, axis, field, target):
+    def reach(camera, point, axis, field, target, low=0, exact=True):
         """Move one coordinate away from zero until the view's field first reaches target.
 
         The coordinate grows where the camera's coefficient is positive and
@@ -461,8 +461,9 @@ def edge_points(config):
         def test(value):
             found = getattr(view(camera, moved_to(value)), field)
             return found is None or found >= target
-        moved = moved_to(first_true(test, 0 if field != "d0" else -2048, 32767))
-        assert getattr(view(camera, moved), field) == target, (camera, field, target)
+        moved = moved_to(first_true(test, low, 32767))
+        found = getattr(view(camera, moved), field)
+        assert found == target or not exact and target <= found < target + 64, (camera, field, target)
         return tuple(moved)
 
     points = []
@@ -478,12 +479,12 @@ def edge_points(config):
     # d0 likewise (camera 2, W = z + 114688)
     for target in [limits[2] - 16 * (1 << level) + side for level in range(model.LEVELS) for side in (-1, 0)] + \
             [limits[2] - 1, limits[2]]:
-        points.append(reach(2, (3000, 3000, -2048), 2, "d0", target))
+        points.append(reach(2, (3000, 3000, -2048), 2, "d0", target, -2048))
 
     # corners of the volume: u and v at camera 1, u, v and d at camera 2
     corner = reach(1, middle, 0, "u0", limits[0] - 4)
     points.append(reach(1, corner, 1, "v0", limits[1] - 4))
-    corner = reach(2, (3000, 3000, -2048), 2, "d0", limits[2] - 4)
+    corner = reach(2, (3000, 3000, -2048), 2, "d0", limits[2] - 4, -2048)
     corner = reach(2, corner, 0, "u0", limits[0] - 4)
     points.append(reach(2, corner, 1, "v0", limits[1] - 4))
 
@@ -503,9 +504,16 @@ def edge_points(config):
     for w in (16384, 32767, 32768, 32769, 49152, 65535, 65536):
         points.append((4000, -4000, w - 49152))
 
-    # the widest sums (camera 4), and two points ahead of the vehicle (camera 3)
+    # u0, v0 and d0 past 2^15 and 2^16 with low bits inside the volume (cameras 0 and 3),
+    # which a compare on the stored 15 bits would take as visible
+    for target in (32768 + 100, 65536 + 100):
+        points.append(reach(0, (0, 25603, 1), 0, "u0", target, exact=False))
+        points.append(reach(0, (3, 25600, 1), 1, "v0", target, 25600, exact=False))
+    for target in (1000, 32767, 32768, 32768 + 100):
+        points.append(reach(3, (26000, 10000, 1), 2, "d0", target, 1))
+
+    # the widest sums (camera 4)
     points += [(32767, 32767, 32767), (-32768, -32768, -32768), (32767, -32768, 32767)]
-    points += [(2560, 64, 128), (3840, 300, 200)]
     return points
 
 
