@@ -195,6 +195,9 @@ same cycle, the hit wins: in-use stays set and last use takes the new number.
 A slot with in-use set is never reallocated, so a page cannot be replaced
 while a looked-up sample still needs it.
 
+Within a sample the pages are looked up in corner order: corner 0 to 7,
+each page at the first corner that lies in it, skipping clamped corners.
+
 The number of samples that have been looked up but not completed is at most
 the projected-query buffer's 8 queries of at most 24 samples, which is 192.
 That is less than the 256 sequence numbers, so the equality compare is never
