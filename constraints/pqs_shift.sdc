@@ -1,0 +1,107 @@
+# pqs scan shift mode (scan_en 1, test_mode 1); times in ps, loads in fF
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Shift mode holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers, so the reset ports act as
+# synchronous resets.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The fakeram views are typical only, so their delays carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# Queries
+set_input_delay {*}$core -max 3000 [get_ports {query_valid query_data*}]
+set_input_delay {*}$core -min 0 [get_ports {query_valid query_data*}]
+set_output_delay {*}$core -max 3000 [get_ports query_ready]
+set_output_delay {*}$core -min 0 [get_ports query_ready]
+
+# Results
+set_input_delay {*}$core -max 3000 [get_ports result_ready]
+set_input_delay {*}$core -min 0 [get_ports result_ready]
+set_output_delay {*}$core -max 3000 [get_ports {result_valid result_data* result_index* result_last}]
+set_output_delay {*}$core -min 0 [get_ports {result_valid result_data* result_index* result_last}]
+
+# Slab requests and refill
+set_input_delay {*}$core -max 3000 [get_ports {slab_request_ready slab_refill_valid slab_refill_data*}]
+set_input_delay {*}$core -min 0 [get_ports {slab_request_ready slab_refill_valid slab_refill_data*}]
+set_output_delay {*}$core -max 3000 [get_ports {slab_request_valid slab_request_page* slab_refill_ready}]
+set_output_delay {*}$core -min 0 [get_ports {slab_request_valid slab_request_page* slab_refill_ready}]
+
+# Through bus
+set_input_delay {*}$core -max 3000 [get_ports {through_in_valid through_in_data*}]
+set_input_delay {*}$core -min 0 [get_ports {through_in_valid through_in_data*}]
+set_output_delay {*}$core -max 3000 [get_ports {through_out_valid through_out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {through_out_valid through_out_data*}]
+
+# AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$bus -max 3000 $ahb_inputs
+set_input_delay {*}$bus -min 0 $ahb_inputs
+set_output_delay {*}$bus -max 3000 $ahb_outputs
+set_output_delay {*}$bus -min 0 $ahb_outputs
+
+# Scan ports
+# The last chain holds the hclk flops, so its ports are timed on hclk.
+set bus_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $bus_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$bus -max 3000 [get_ports "scan_in\[$bus_chain\]"]
+set_input_delay {*}$bus -min 0 [get_ports "scan_in\[$bus_chain\]"]
+set_output_delay {*}$bus -max 3000 [get_ports "scan_out\[$bus_chain\]"]
+set_output_delay {*}$bus -min 0 [get_ports "scan_out\[$bus_chain\]"]
+
+# Resets
+# Every port carries 30% of the 10 ns period in the test modes.
+set_input_delay {*}$core -max 3000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$bus -max 3000 [get_ports hresetn]
+set_input_delay {*}$bus -min 0 [get_ports hresetn]
+
+# Configuration handshake, hclk to clk
+set bus_to_core [get_cells {u_ahb_slave.request* u_ahb_slave.held_*}]
+# The request passes a two-flop synchronizer, and the held address, data and
+# direction stay stable while it is up, so the clk side samples them at least
+# one clk period after they settle. One clk period bounds the crossing.
+set_max_delay 10000 -ignore_clock_latency -from $bus_to_core -to [get_clocks clk]
+# clk and hclk are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from $bus_to_core -to [get_clocks clk]
+
+# Configuration handshake and core reset state, clk to hclk
+set core_to_bus [get_cells {u_config.acknowledge* u_config.read_data* u_clk_reset_sync.stage_q*}]
+# The acknowledge and the core reset state pass two-flop synchronizers, and
+# the read data stays held until the acknowledge falls, so the hclk side
+# samples them at least one hclk period after they settle. One hclk period
+# bounds the crossing.
+set_max_delay 10000 -ignore_clock_latency -from $core_to_bus -to [get_clocks hclk]
+# clk and hclk are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from $core_to_bus -to [get_clocks hclk]

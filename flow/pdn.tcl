@@ -1,0 +1,47 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_width M5] -spacing 0.072 \
+  -pitch [dict get $strap_pitch M5] -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width [dict get $strap_width M8] -spacing 2.0 \
+  -pitch [dict get $strap_pitch M8] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width [dict get $strap_width M9] -spacing 2.0 \
+  -pitch [dict get $strap_pitch M9] -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The M5 to M8 stacks leave M6 and M7 to signals apart from their landing
+# pads. Cut pitches keep the V6 and V8 arrays at the kit's spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# M5 straps cross each SRAM's M4 supply stripes and rise to the M8 mesh in
+# a few stacks, so M6 over the bank block stays free for the through bus.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
+  -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_width M5] -spacing 0.072 \
+  -pitch $sram_strap_pitch -offset 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+report_to pdn.txt {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+    puts "$net: grid connected"
+  }
+}
+
+save_stage pdn

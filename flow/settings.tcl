@@ -1,0 +1,51 @@
+# pqs flow settings, by stage; lengths in um
+
+# Libraries
+set vt_flavors {LVT RVT SLVT}
+set site_name asap7sc7p5t
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.25
+set core_margin {2.7 2.16}
+set macro_halo 1.0
+set bank_channel_width 14.0
+set queue_channel_width 10.0
+set tap_distance 25
+# Bank slots as {row column}: row 0 is the north row, columns run west to
+# east. Banks 0 to 3 share the west channel and 4 to 7 the east one.
+set bank_slots {
+  0 {0 0} 1 {0 1} 2 {1 0} 3 {1 1}
+  4 {0 2} 5 {0 3} 6 {1 2} 7 {1 3}
+}
+
+# Pins
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+# South edge groups, as fractions of the die width from the west
+set south_pin_groups {
+  {0.04 0.30} {query_*}
+  {0.34 0.62} {result_*}
+  {0.66 0.97} {clk rst_n hclk hresetn ahb_* scan_* test_mode}
+}
+set north_pins {slab_request_* slab_refill_*}
+
+# Power grid
+set rail_width 0.018
+set strap_layers {M5 M8 M9}
+set strap_width {M5 0.12 M8 1.6 M9 1.6}
+set strap_pitch {M5 10.8 M8 21.6 M9 21.6}
+set sram_strap_pitch 8.0
+set supply_pin_layer M9
+
+# Scan
+set scan_chain_limit 500
+# Synchronizer stages, as the last name part of the first and second flop
+set synchronizer_stages {{stage_q[0]} {stage_q[1]}}
+
+# Placement
+set place_density 0.62
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
