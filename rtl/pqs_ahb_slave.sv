@@ -1,11 +1,11 @@
 // AHB-Lite slave on hclk and the hclk side of the configuration handshake.
-// An accepted transfer holds its address and direction, takes the write data
-// in its first data-phase cycle and raises the request, then keeps
-// ahb_hreadyout low until the clk side acknowledges. Size and alignment
-// errors, and every access while clk is seen in reset, are answered here
-// without a handshake. A request is only raised once the acknowledge of the
-// one before has been seen low, so a late acknowledge is never taken for a
-// new access.
+// The address phase is registered, and the slave answers in the data phase:
+// a transfer with a bad size or alignment, or one that starts while clk is
+// seen in reset, gets an ERROR without a handshake, and every other transfer
+// raises the request with its held address, direction and write data and
+// keeps ahb_hreadyout low until the clk side acknowledges. A request is only
+// raised once the acknowledge of the one before has been seen low, so a late
+// acknowledge is never taken for a new access.
 module pqs_ahb_slave (
   input  logic        hclk,
   input  logic        hreset_n,
@@ -35,23 +35,23 @@ module pqs_ahb_slave (
     STATE_IDLE,
     STATE_DATA,
     STATE_WAIT,
-    STATE_RESPOND,
     STATE_ERROR_FIRST,
     STATE_ERROR_SECOND
   } state_t;
 
   state_t      state_q;
-  logic        request_q;
-  logic        hreadyout_q;
+  logic        ready_q;
   logic        hresp_q;
+  logic        request_q;
+  logic        phase_q;
+  logic        format_error_q;
   logic        write_q;
   logic [11:0] address_q;
   logic [31:0] write_data_q;
   logic [31:0] read_data_q;
   logic        acknowledge_sync;
   logic        core_reset_sync;
-  logic        accept;
-  logic        local_error;
+  logic        address_phase;
 
   // Synchronizers
   // The acknowledge resets to 1, so that after an hclk reset no request is
@@ -76,16 +76,28 @@ module pqs_ahb_slave (
   );
 
   // Address phase
-  assign accept      = hreadyout_q && ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign local_error = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || core_reset_sync;
+  // phase_q has no reset: the synchronizer holds the slave in reset for two
+  // edges after hresetn rises, and a master may start a transfer in that
+  // time. phase_q follows the bus in every cycle, and the bus is idle while
+  // hresetn is asserted, so it is low in reset.
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
-  // Handshake and response
+  always_ff @(posedge hclk) begin
+    phase_q <= address_phase;
+    if (address_phase) begin
+      write_q        <= ahb_hwrite;
+      address_q      <= ahb_haddr;
+      format_error_q <= (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0);
+    end
+  end
+
+  // Data phase and handshake
   always_ff @(posedge hclk) begin
     if (!hreset_n) begin
-      state_q     <= STATE_IDLE;
-      request_q   <= 1'b0;
-      hreadyout_q <= 1'b1;
-      hresp_q     <= 1'b0;
+      state_q   <= STATE_IDLE;
+      ready_q   <= 1'b1;
+      hresp_q   <= 1'b0;
+      request_q <= 1'b0;
     end else begin
       case (state_q)
         STATE_DATA: begin
@@ -105,8 +117,8 @@ module pqs_ahb_slave (
               state_q <= STATE_ERROR_FIRST;
               hresp_q <= 1'b1;
             end else begin
-              state_q     <= STATE_RESPOND;
-              hreadyout_q <= 1'b1;
+              state_q <= STATE_IDLE;
+              ready_q <= 1'b1;
             end
           end else if (core_reset_sync) begin
             state_q   <= STATE_ERROR_FIRST;
@@ -116,25 +128,25 @@ module pqs_ahb_slave (
         end
 
         STATE_ERROR_FIRST: begin
-          state_q     <= STATE_ERROR_SECOND;
-          hreadyout_q <= 1'b1;
+          state_q <= STATE_ERROR_SECOND;
+          ready_q <= 1'b1;
         end
 
         default: begin
-          if (accept) begin
-            if (local_error) begin
-              state_q     <= STATE_ERROR_FIRST;
-              hreadyout_q <= 1'b0;
-              hresp_q     <= 1'b1;
-            end else begin
-              state_q     <= STATE_DATA;
-              hreadyout_q <= 1'b0;
-              hresp_q     <= 1'b0;
-            end
+          hresp_q <= 1'b0;
+          if (!phase_q) begin
+            state_q <= STATE_IDLE;
+          end else if (format_error_q || core_reset_sync) begin
+            state_q <= STATE_ERROR_FIRST;
+            ready_q <= 1'b0;
+            hresp_q <= 1'b1;
+          end else if (!acknowledge_sync) begin
+            state_q   <= STATE_WAIT;
+            ready_q   <= 1'b0;
+            request_q <= 1'b1;
           end else begin
-            state_q     <= STATE_IDLE;
-            hreadyout_q <= 1'b1;
-            hresp_q     <= 1'b0;
+            state_q <= STATE_DATA;
+            ready_q <= 1'b0;
           end
         end
       endcase
@@ -145,11 +157,7 @@ module pqs_ahb_slave (
   // No reset, so that a reset on either side cannot change what a
   // handshake in flight delivers.
   always_ff @(posedge hclk) begin
-    if (accept) begin
-      write_q   <= ahb_hwrite;
-      address_q <= ahb_haddr;
-    end
-    if (state_q == STATE_DATA) begin
+    if (!request_q) begin
       write_data_q <= ahb_hwdata;
     end
     if (state_q == STATE_WAIT && acknowledge_sync) begin
@@ -162,8 +170,10 @@ module pqs_ahb_slave (
   assign config_address    = address_q;
   assign config_write_data = write_data_q;
 
+  // The first data-phase cycle is a wait state, before the state machine
+  // has seen the registered address phase.
   assign ahb_hrdata    = read_data_q;
-  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hreadyout = ready_q && !phase_q;
   assign ahb_hresp     = hresp_q;
 
 endmodule
