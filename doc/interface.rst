@@ -12,9 +12,9 @@ Parameters
 =============== ======= ================================================
 Parameter       Default Meaning
 =============== ======= ================================================
-``LANES``       4       channel lanes (2, 4 or 8); a sample takes 32/LANES
+``LANES``       2       channel lanes (2, 4 or 8); a sample takes 32/LANES
                         cycles
-``SCAN_CHAINS`` 26      scan chains; chain ``SCAN_CHAINS - 1`` holds the
+``SCAN_CHAINS`` 27      scan chains; chain ``SCAN_CHAINS - 1`` holds the
                         hclk flops
 =============== ======= ================================================
 

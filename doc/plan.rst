@@ -33,6 +33,10 @@ lanes, which interpolate, weight and accumulate. Every query, including one
 that no camera sees, sends an end-of-query token down the lanes. On that token
 the sums are saturated and leave on the result port, in query order.
 
+The number of channel lanes, LANES, may be 2, 4 or 8. It was set to 2 at
+the first synthesis, which gave the cell count nearest the planned 52,000
+(runs/synth_lanes.rst).
+
 Samples are taken in a fixed order: for each visible camera in increasing
 camera number, levels 0, 1, 2 and 3. A query seen by ``n`` cameras has
 ``4 n`` samples.

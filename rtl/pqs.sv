@@ -1,7 +1,7 @@
 // marmande-pqs point-query deformable sampler, top level
 module pqs #(
-  parameter int LANES       = 4,
-  parameter int SCAN_CHAINS = 26
+  parameter int LANES       = 2,
+  parameter int SCAN_CHAINS = 27
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
