@@ -7,12 +7,41 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+SIGNOFF_THREADS ?= 4
 
 help:
-	@echo "targets: model vectors bench lint fourstate synth floorplan place ci-flow early check-floorplan signoff"
+	@echo "targets:"
+	@echo "  ci               what CI runs: checks of function and the flow through placement"
+	@echo "  vectors          regenerate tests/cases from the reference model"
+	@echo "  model-test       self-test of the reference model"
+	@echo "  model            Murphi models of the paging protocol (needs rumur)"
+	@echo "  bench            every testbench run in Verilator"
+	@echo "  fourstate        Icarus four-state check after reset"
+	@echo "  signoff-function signoff: lock, design, bench and mutants"
+	@echo "  synth floorplan place ci-flow early check-floorplan   flow stages"
 
--include model/model.mk
--include tb/bench.mk
--include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
+include tb/fourstate.mk
+include flow/flow.mk
 
-.PHONY: help
+# Reference model
+vectors:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 tests/model/test_model.py --quick
+
+# Sign-off checks of the sources
+signoff-function:
+	signoff run signoff/pqs.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-function
+
+# CI: the sources' checks and the flow through placement run side by side
+ci-sources: model-test fourstate signoff-function
+
+ci-physical: ci-flow early check-floorplan
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-sources ci-physical
+
+.PHONY: help vectors model-test signoff-function ci-sources ci-physical ci
