@@ -88,7 +88,8 @@ set_input_delay {*}$bus -max 3000 [get_ports hresetn]
 set_input_delay {*}$bus -min 0 [get_ports hresetn]
 
 # Configuration handshake, hclk to clk
-set bus_to_core [get_cells {u_ahb_slave.request* u_ahb_slave.held_*}]
+# Synthesis names each register after the unit port it drives.
+set bus_to_core [get_cells {u_ahb_slave.config_*}]
 # The request passes a two-flop synchronizer, and the held address, data and
 # direction stay stable while it is up, so the clk side samples them at least
 # one clk period after they settle. One clk period bounds the crossing.
@@ -97,10 +98,11 @@ set_max_delay 10000 -ignore_clock_latency -from $bus_to_core -to [get_clocks clk
 set_false_path -hold -from $bus_to_core -to [get_clocks clk]
 
 # Configuration handshake and core reset state, clk to hclk
-set core_to_bus [get_cells {u_config.acknowledge* u_config.read_data* u_clk_reset_sync.stage_q*}]
+# Synthesis names each register after the unit port it drives.
+set core_to_bus [get_cells {u_config.config_* u_config.core_in_reset*}]
 # The acknowledge and the core reset state pass two-flop synchronizers, and
-# the read data stays held until the acknowledge falls, so the hclk side
-# samples them at least one hclk period after they settle. One hclk period
+# the read data and error stay held until the acknowledge falls, so the hclk
+# side samples them at least one hclk period after they settle. One hclk period
 # bounds the crossing.
 set_max_delay 10000 -ignore_clock_latency -from $core_to_bus -to [get_clocks hclk]
 # clk and hclk are asynchronous, so the crossing has no hold relation.

@@ -34,7 +34,7 @@ set core_y1 [um [$core yMax]]
 # The floorplan database still holds the synthesized netlist, so its cells,
 # counted as scan flops, give the starting utilization.
 foreach {name width height} [list core [um [$core dx]] [um [$core dy]] die $die_width $die_height] {
-  if {abs($width / $height - $aspect_ratio) > 0.005 * $aspect_ratio} {
+  if {abs($width / $height - 1.25) > 0.005 * 1.25} {
     fail outline [format "%s is %.2f x %.2f um, not 5:4" $name $width $height]
   }
 }
@@ -195,6 +195,27 @@ foreach net [$block getNets] {
 }
 
 # Scan chains, traced through the netlist from scan_in to scan_out
+# Repair may buffer a scan net, so the trace passes through buffers.
+proc scan_next {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+  }
+  if {$depth > 8} { return {} }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set found [scan_next [$output getNet] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return {}
+}
+
 lassign $synchronizer_stages first_stage
 set seen {}
 set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
@@ -204,12 +225,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set clocks {}
   set last ""
+  set end ""
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-    }
-    if {$next eq ""} break
+    lassign [scan_next $net 0] kind next
+    if {$kind ne "flop"} { set end $next; break }
     if {[dict exists $seen $next]} { fail chain "chain $chain meets [$next getName] twice"; break }
     dict set seen $next 1
     dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
@@ -217,9 +236,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$length == 0 || $scan_out eq "NULL" || [$scan_out getNet] ne $net} {
-    fail chain "chain $chain does not run from scan_in to scan_out ($length flops)"
+  if {$length == 0 || $end ne "scan_out\[$chain\]"} {
+    fail chain "chain $chain does not run from scan_in to scan_out ($length flops, ends at '$end')"
     continue
   }
   if {$length > $scan_chain_limit} { fail chain "chain $chain holds $length flops, over $scan_chain_limit" }

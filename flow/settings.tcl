@@ -6,7 +6,6 @@ set site_name asap7sc7p5t
 
 # Floorplan
 set target_utilization 0.53
-set aspect_ratio 1.25
 set core_margin {2.7 2.16}
 set macro_halo 1.0
 set bank_channel_width 14.0
@@ -32,7 +31,6 @@ set north_pins {slab_request_* slab_refill_*}
 
 # Power grid
 set rail_width 0.018
-set strap_layers {M5 M8 M9}
 set strap_width {M5 0.12 M8 1.6 M9 1.6}
 set strap_pitch {M5 10.8 M8 21.6 M9 21.6}
 set sram_strap_pitch 8.0

@@ -5,18 +5,18 @@ load_stage scan_swap
 
 # Register patterns
 # Per lane group: word width in bits and the register names that synthesis
-# may give it. A register that drives a port of its module can take the
-# port's name, so alternatives are listed.
+# may give it. A register that drives a port of its unit takes the port's
+# name, so the stage-two flops are found as out_valid and out_data.
 set lane_groups {
   feature     8  {feature_q}
   lerp_x      8  {lerp_x_q}
   lerp_y      8  {lerp_y_q}
   lerp_z      8  {lerp_z_q}
   product     16 {product_q}
-  accumulator 24 {accumulator_q sums}
+  accumulator 24 {accumulator_q}
 }
 set through_stage_one {stage_one_valid_q stage_one_data_q}
-set through_stage_two {stage_two_valid_q stage_two_data_q through_out_valid through_out_data}
+set through_stage_two {stage_two_valid_q stage_two_data_q out_valid out_data}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
