@@ -1,0 +1,297 @@
+marmande-pqs test plan
+======================
+
+The top-level testbench ``pqs_tb`` (``tb/pqs_tb.sv`` and the ``tb/pqs_tb_*.sv``
+files beside it) drives every port of ``pqs`` at the same time and checks
+each port against the specification and the interface specification. It was
+written from those two documents and the design review, without reading the
+RTL. Expected results come from the reference model, which writes them into
+case folders under ``tests/cases``, and the bench never computes a result
+itself. It only computes the feature data that a slab source would hold.
+
+The bench builds in Verilator (``--binary --timing``) and runs once per run
+name, selected with ``+test=NAME`` and seeded with ``+seed=N``. The sign-off
+command adds ``+period_ns=0.889``, which sets the clk period. A run passes
+when its last line is ``BENCH PASS``. Every failed check prints a line that
+starts with ``BENCH FAIL``, and the run then goes on, so that one run can
+show several faults. After 200 failed checks the run stops.
+
+Bench structure
+---------------
+
+=================== ===============================================================
+Part                Job
+=================== ===============================================================
+clocks              clk from ``+period_ns`` (0.889 ns), hclk at 2.5 ns with a
+                    phase drawn from the seed, so clk and hclk line up differently
+                    in every run
+query source        offers the case's queries in order, with random gaps, and may
+                    withdraw an offered query, as the interface specification
+                    allows; data is random while ``query_valid`` is low
+result sink         random ``result_ready``; compares every beat with the case's
+                    expected results in order (index, eight channels, and
+                    ``result_last`` on beat 3 only)
+slab source         random ``slab_request_ready``; keeps a queue of requested
+                    pages and returns each page's 64 beats in order, after a
+                    random latency and with random gaps; a beat once offered is
+                    held until taken
+through bus         random valid and data on every clk cycle; checks that the
+                    output equals the input of exactly two cycles before, through
+                    every reset
+port monitor        handshake rules on the clk ports, port closure during core
+                    reset, transfer counts
+AHB master          single transfers with wait states, a bus model with a second
+                    slave, checks of every response
+=================== ===============================================================
+
+The bench samples the block's outputs 20 ps before each rising clock edge
+and changes its inputs 40 ps after it, so the order in which the simulator
+runs bench and design processes at an edge cannot change a result.
+
+Feature data
+~~~~~~~~~~~~
+
+The slab source computes each beat from the page number and the case's frame
+number ``f`` (``frame.hex``). For camera ``c``, level ``L``, voxel ``(X, Y, Z)``
+of that level and channel ``ch``, on unsigned 32-bit values with wrap-around:
+
+.. code-block:: text
+
+   h = X * 0x9E3779B1 ^ Y * 0x85EBCA77 ^ Z * 0xC2B2AE3D ^ ch * 0x27D4EB2F
+       ^ c * 0x165667B1 ^ L * 0xD3A2646C ^ f * 0xFD7046C5
+   h = h ^ (h >> 15)
+   h = h * 0x2C1B3C6D
+   h = h ^ (h >> 12)
+   feature = h[7:0], a signed INT8
+
+Beat ``i`` of page ``{c, L, pz, py, px}`` carries voxel ``X = 4 px + {i[3],
+i[0]}``, ``Y = 4 py + {i[4], i[1]}``, ``Z = 4 pz + {i[5], i[2]}``. The
+reference model uses the same formula.
+
+Case files
+~~~~~~~~~~
+
+Each case folder holds ``config.hex`` (AHB writes, the last one setting
+``CTRL.enable``), ``queries.hex``, ``expected.hex``, ``frame.hex`` and
+``samples.hex``, all read with ``$readmemh``, with the entry count in element
+0. A missing or unreadable file fails the run.
+
+Checks in every run
+-------------------
+
+The checks below run in every run, whatever else the run does.
+
+- Every result beat matches the expected results, in query order, four beats
+  a query. A beat beyond the expected results fails.
+- ``result_valid`` and ``slab_request_valid`` stay high, with their data
+  unchanged, until the transfer is taken.
+- Every slab request names camera 0 to 5 and a page inside the volume at its
+  level (``VOLUME``), is not already waiting for its refill, and finds fewer
+  than eight requests outstanding.
+- ``query_ready`` stays low while ``CTRL.enable`` is known to be clear (after
+  the OKAY of a write that clears it, or after a core reset, until the write
+  that sets it).
+- The through bus output equals its input of two cycles before on every
+  cycle from the third edge of the run.
+- At the end every expected result has arrived, no result or request is
+  offered, the slab source has no refill outstanding, and the counts balance:
+  four result beats per query taken, 64 refill beats per request, as many
+  through-bus beats out as in (R7). ``STATUS.idle`` must read 1 before the
+  run ends, and once it reads 1 the counts must already balance.
+- Every AHB access ends within 200 hclk cycles. An ERROR response has its two
+  cycles (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high),
+  and ``ahb_hresp`` is never high in any other pattern.
+- A watchdog stops the run after 400,000 clk cycles, and a run that sees no
+  transfer on any clk port for 20,000 cycles while it waits for results
+  fails.
+
+Reset rules
+~~~~~~~~~~~
+
+The bench keeps its own copy of each two-flop reset synchronizer, clocked at
+the same edges as the block's. From the third clk edge at which ``rst_n`` is
+low until the second edge at which it is high again, ``query_ready``,
+``slab_refill_ready``, ``result_valid`` and ``slab_request_valid`` must be
+low. Transfers at the first two edges of a reset are legal, are checked like
+any other, and are then dropped with the reset. While the block is in reset
+the query source restarts its stream, the result sink restarts its expected
+results, and the slab source drops its queue of pages, because it shares
+``rst_n`` with the block (R6).
+
+On the host side, from the fourth hclk edge at which ``hresetn`` is low until
+the second edge at which it is high, ``ahb_hreadyout`` must be high and
+``ahb_hresp`` low. The first three edges allow for the synchronizer and the
+synchronous reset of the slave's flops, and from the third edge after the
+release the slave may already answer an access.
+
+The bench asserts and releases every reset at a random phase, at least 60 ps
+away from a rising edge of the reset's own clock, with these minimum low
+times from the specification:
+
+=================== =============================================================
+Reset               Low time used
+=================== =============================================================
+``rst_n`` alone     the longer of 4 clk cycles and 3 hclk cycles (7.5 ns)
+``hresetn`` alone   the longer of 4 hclk cycles and 3 clk cycles (10 ns)
+both                each at least the above, overlapping by 4 hclk cycles (10 ns),
+                    in random order with up to one hclk cycle between the edges
+=================== =============================================================
+
+Runs
+----
+
+================ ================= ========================================================= ===================
+Run              Cases             What it does                                               Covers
+================ ================= ========================================================= ===================
+``workload``     workload          sustained stream with no backpressure; prints the          throughput goal,
+                                   throughput figure (below)                                  power activity
+``random``       random            random backpressure on every port: query gaps 35%,         R9, R15, ordering
+                                   withdrawals 20%, result ready 45%, request ready 40%,
+                                   refill gaps 50%, refill latency up to 40 cycles
+``unseen``       unseen            unseen queries between seen ones, in runs, first and       R2
+                                   last, with moderate backpressure
+``wrap``         wrap              a page unused across a wrap of the sequence number          R1
+                                   before an eight-page sample
+``evict``        evict             more than 256 queries, evictions and refills during         R8, R15
+                                   sampling
+``edge``         edge              views at every bound of the volume and of the divider,      clamped corners
+                                   clamped axes at every level
+``frames``       frame_0, frame_1, frame 0, then invalidate refused with ERROR while enabled,   invalidate rules
+                 frame_stale       disable, idle, frame 1 queries offered and held off
+                                   while disabled, invalidate, enable, frame 1; the
+                                   stale results must differ from frame 1's
+``resets``       reset             each reset alone and both together in mid-traffic,          R5, R6, R10,
+                                   an access in the first cycle after each (below)             reset rules
+``crossing``     unseen            a reset of each side in each cycle of a configuration       R5, R11
+                                   access (below), then a stream
+``ahb``          config            every register and every ERROR case (below), and a          register map
+                                   stream drained with the block disabled but busy
+================ ================= ========================================================= ===================
+
+Runs ``unseen``, ``wrap``, ``evict`` and ``edge`` use moderate random
+backpressure, so every stream run also exercises stalls on every port.
+
+Resets
+~~~~~~
+
+Run ``resets`` keeps a stream from case ``reset`` running and resets the
+block in the middle of it:
+
+#. ``rst_n`` at the minimum length while a result is half taken (beat 1 or 2
+   of 4 taken).
+#. ``rst_n`` at the minimum length while a page is half refilled (8 to 56 of
+   64 beats taken).
+#. ``rst_n`` held for about 45 ns, with a read and a write that start while
+   clk is in reset; both must get ERROR.
+#. ``hresetn`` alone at the minimum length during a ``STATUS`` read, with
+   traffic running. The stream must go on undisturbed.
+#. Both together at their minimum lengths at a random point of the stream.
+#. ``rst_n`` alone at the minimum length at a random point.
+
+After each core reset the stream restarts from its first query and must give
+correct results. A read of ``ID`` starts in the first hclk cycle after the
+release. It may get ERROR while hclk still sees the core reset, and is then
+repeated, up to eight times. An OKAY must return the right value. Then
+``CTRL``, ``VOLUME``, a coefficient and ``STATUS`` must read their reset
+values, and the configuration is written again. After ``hresetn`` alone the
+first read of ``ID`` also starts in the first hclk cycle after the release,
+and it must get OKAY with the right value, because the clk side was never in
+reset.
+
+Run ``crossing`` resets one side, or both, in each cycle of a configuration
+access while the block is disabled and idle. Before each access ``VOLUME``
+and a coefficient are set to random values. The access is a read of ``ID``,
+a read of ``VOLUME`` or a write of ``VOLUME``, and the reset starts 0 to 39
+clk cycles (core) or 0 to 15 hclk cycles (host, both) after the address phase,
+at a random phase within that cycle. Then:
+
+- An access that is still running must end with OKAY or ERROR, or be
+  abandoned by the host reset.
+- An OKAY read of ``ID`` must return ``ID``, and an OKAY read of ``VOLUME``
+  its old value or, after a core reset, zero (R11).
+- The next reads must reach OKAY within eight tries, and ``VOLUME`` and the
+  coefficient must hold their old values after a host reset, or zero after a
+  core reset. The written value is also accepted where the interrupted access
+  was a write, since the specification leaves its effect open.
+
+After a host reset this run waits two hclk edges before its next access, as a
+master that shares ``hresetn`` would. The first-cycle access is tested in run
+``resets``.
+
+AHB-Lite
+~~~~~~~~
+
+Run ``ahb`` reads every register after reset, writes case ``config``'s
+configuration and reads every register back, then checks:
+
+- unused bits read as zero (all-ones writes to ``VOLUME`` and two
+  coefficients);
+- IDLE and BUSY with ``ahb_hsel`` high get a zero-wait OKAY;
+- a NONSEQ transfer with ``ahb_hsel`` low changes nothing;
+- an address phase held for 3 or 5 cycles behind another slave's wait states
+  is taken once;
+- two transfers back to back, the second address phase waiting through the
+  first data phase, for write then read, read then write, and ERROR then read;
+- ERROR and no effect for every ``ahb_hsize`` other than 2, for
+  ``ahb_haddr[1:0]`` of 1 to 3, for unmapped addresses (ten outside the map
+  and the four unused words of every camera's coefficient block), for writes
+  of ``STATUS`` and ``ID``, and for a ``CTRL`` write with both ``invalidate``
+  and ``enable`` set;
+- an invalidate while disabled and idle is taken and ``CTRL`` reads 0 after it;
+- while enabled, writes of ``VOLUME``, the coefficients and the invalidate get
+  ERROR, and ``CTRL`` writes are taken;
+- while disabled but not idle (the slab source holds back every refill), the
+  same writes get ERROR and ``STATUS.idle`` reads 0; the stream then drains
+  and its results are checked.
+
+After each group every register is read back and compared with the values
+the bench has written.
+
+Throughput figure
+-----------------
+
+Run ``workload`` prints ``FIGURE lane_cycles_per_sample N``, which is the
+goal figure. With ``t(q)`` the clk cycle at which the first beat of query
+``q``'s result is taken and ``n(q)`` its number of samples (``samples.hex``):
+
+.. code-block:: text
+
+   lane_cycles_per_sample = LANES * (t(b) - t(a)) / (n(a+1) + ... + n(b))
+
+Query ``b`` is the last query of the case. Query ``a`` is the first query whose
+result starts after the last refill beat of the run, so every sample counted
+runs with its pages resident. The samples of query ``a`` itself are not
+counted, because they were taken before ``t(a)``. ``LANES`` is read from
+``ID[7:0]``, since the bench neither reads nor overrides parameters. The run
+fails when fewer than 200 samples fall in the window. For example, at
+LANES = 4 a block that takes a sample every 8 cycles gives 32, and one that
+loses a cycle per query of one view (4 samples) gives 36. The goal is at
+most 32.
+
+Running
+-------
+
+``make bench`` builds the bench under ``build/bench`` and runs every run,
+failing if any run fails. ``make bench-run RUN=ahb`` runs one. Logs are in
+``build/bench/RUN.log``. Each run uses the seed in ``tb/bench.mk``, and the
+sign-off configuration lists the same runs with the same seeds.
+
+What is not covered
+-------------------
+
+- The order of slab requests is not compared with the reference model's
+  paging order. The bench checks only the rules that hold in any order
+  (range, no duplicate outstanding page, at most eight outstanding).
+- Whether a page is evicted, and which slot it takes, is only seen through
+  correct results and the request stream.
+- The scan ports are held at zero. Scan shift is tested by its own
+  simulation.
+- ``query_ready`` low in cycles where the queue reads an SRAM is not checked,
+  because the bench cannot see those reads.
+- A write that overlaps a core reset may or may not take effect, as the
+  specification allows, so the bench accepts either outcome.
+- A configuration write in the cycle in which the block turns idle has a
+  free order and is not tested.
+- The bench runs on Verilator's two-state values. Unknown outputs after reset
+  are covered by the four-state simulation.
+- Counterexamples of the Murphi paging models are not yet turned into runs.
