@@ -20,6 +20,14 @@ sdc = ["constraints/pqs_shift.sdc"]
 name = "capture"
 sdc = ["constraints/pqs_capture.sdc"]
 
+# scan ports carry test-mode budgets in func mode too, so that every port of
+# the one flow SDC is constrained; case analysis holds scan_en and test_mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
 # fakeram macros with our own models: a write replaces the word
 [[macro]]
 name = "fakeram_256x64"
