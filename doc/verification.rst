@@ -88,6 +88,12 @@ The checks below run in every run, whatever else the run does.
 - Every slab request names camera 0 to 5 and a page inside the volume at its
   level (``VOLUME``), is not already waiting for its refill, and finds fewer
   than eight requests outstanding.
+- Every slab request follows the case's page lookups (``lookups.hex``), which
+  the reference model labels as a hit in every legal order, a miss in every
+  legal order, or either. Walking the list, a request must match the next
+  lookup labelled as a miss, or a lookup labelled either that comes before
+  it. At the end of the stream no lookup labelled as a miss may be left.
+  The walk starts again after a core reset and after an invalidate.
 - ``query_ready`` stays low while ``CTRL.enable`` is known to be clear (after
   the OKAY of a write that clears it, or after a core reset, until the write
   that sets it).
@@ -109,7 +115,9 @@ Reset rules
 ~~~~~~~~~~~
 
 The bench keeps its own copy of each two-flop reset synchronizer, clocked at
-the same edges as the block's. From the third clk edge at which ``rst_n`` is
+the same edges as the block's. The block powers up in reset, and its clk
+ports are judged from the third edge of the power-up reset, because before
+that its state is unknown. From the third clk edge at which ``rst_n`` is
 low until the second edge at which it is high again, ``query_ready``,
 ``slab_refill_ready``, ``result_valid`` and ``slab_request_valid`` must be
 low. Transfers at the first two edges of a reset are legal, are checked like
@@ -187,13 +195,16 @@ block in the middle of it:
    traffic running. The stream must go on undisturbed.
 #. Both together at their minimum lengths at a random point of the stream.
 #. ``rst_n`` alone at the minimum length at a random point.
+#. With the stream done and the block enabled and idle, ``test_mode`` is
+   raised. ``query_ready`` must stay high, and a ``rst_n`` pulse of two edges
+   must close the ports from its first edge, because in test mode the port
+   drives the reset without the synchronizer.
 
 After each core reset the stream restarts from its first query and must give
 correct results. A read of ``ID`` starts in the first hclk cycle after the
 release. It may get ERROR while hclk still sees the core reset, and is then
-repeated, up to eight times. An OKAY must return the right value. Then
-``CTRL``, ``VOLUME``, a coefficient and ``STATUS`` must read their reset
-values, and the configuration is written again. After ``hresetn`` alone the
+repeated, up to eight times. An OKAY must return the right value. Then every
+register must read its reset value, and the configuration is written again. After ``hresetn`` alone the
 first read of ``ID`` also starts in the first hclk cycle after the release,
 and it must get OKAY with the right value, because the clk side was never in
 reset.
@@ -222,7 +233,9 @@ AHB-Lite
 ~~~~~~~~
 
 Run ``ahb`` reads every register after reset, writes case ``config``'s
-configuration and reads every register back, then checks:
+configuration, whose unused bits hold random values, and reads every
+register back, against the bench's own register model and against the
+reference model's ``readback.hex``. It then checks:
 
 - unused bits read as zero (all-ones writes to ``VOLUME`` and two
   coefficients);
@@ -264,9 +277,9 @@ runs with its pages resident. The samples of query ``a`` itself are not
 counted, because they were taken before ``t(a)``. ``LANES`` is read from
 ``ID[7:0]``, since the bench neither reads nor overrides parameters. The run
 fails when fewer than 200 samples fall in the window. For example, at
-LANES = 4 a block that takes a sample every 8 cycles gives 32, and one that
-loses a cycle per query of one view (4 samples) gives 36. The goal is at
-most 32.
+LANES = 2 a block that takes a sample every 16 cycles gives 32, and one that
+loses one cycle per query of two views (8 samples) gives 32.25. The goal is
+at most 32.
 
 Running
 -------
@@ -276,12 +289,41 @@ failing if any run fails. ``make bench-run RUN=ahb`` runs one. Logs are in
 ``build/bench/RUN.log``. Each run uses the seed in ``tb/bench.mk``, and the
 sign-off configuration lists the same runs with the same seeds.
 
+Paging model counterexamples
+----------------------------
+
+The Murphi models of the paging protocol (Paging protocol models) found one
+counterexample in the specification and report each planted fault. Each maps
+to a bench run as follows.
+
+======================================== ==========================================================
+Counterexample                           Bench test
+======================================== ==========================================================
+hit on a free slot (pipeline variant 6)  ``frames``: after the invalidate, the four pages of frame 1
+                                         are lookups labelled as a miss, so each must be requested
+                                         again. ``edge``: page 0, the reset value of a tag, is first
+                                         looked up as a miss and must be requested.
+completion wins over a hit (pipeline 1)  ``workload`` and ``random``: pages are hit again by the next
+                                         sample as the previous one completes, and a slot taken
+                                         from under a sample gives wrong results
+sampler ignores the lookup sequence      not reachable at LANES = 2: the sampler needs 16 cycles a
+(pipeline 2)                             sample and the pager looks up at most eight pages in that
+                                         time
+modulo compare of last use (protocol 2,  ``wrap``: query 0's page stays unused until sample 456,
+pipeline 5, R1)                          which needs eight pages
+resident on acceptance of the last beat  ``random`` and ``evict``: the sampler waits on pages while
+(protocol 3, pipeline 3, R9)             they fill and bank reads delay refill writes
+sequence number too narrow (protocol 4,  ``wrap`` (460 samples) and ``evict`` (1,056 samples)
+pipeline 4)
+sampler starts before the lookups land   ``random`` and ``edge``: samples of up to eight pages, with
+(protocol 1)                             refills held back at random
+======================================== ==========================================================
+
 What is not covered
 -------------------
 
-- The order of slab requests is not compared with the reference model's
-  paging order. The bench checks only the rules that hold in any order
-  (range, no duplicate outstanding page, at most eight outstanding).
+- Where the reference model labels a lookup as either a hit or a miss, the
+  bench accepts both, so the order of those requests is not checked.
 - Whether a page is evicted, and which slot it takes, is only seen through
   correct results and the request stream.
 - The scan ports are held at zero. Scan shift is tested by its own
@@ -294,4 +336,5 @@ What is not covered
   free order and is not tested.
 - The bench runs on Verilator's two-state values. Unknown outputs after reset
   are covered by the four-state simulation.
-- Counterexamples of the Murphi paging models are not yet turned into runs.
+- The failure of pipeline variant 2 of the paging model needs LANES = 8,
+  which the bench cannot select.
