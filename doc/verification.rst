@@ -212,9 +212,13 @@ reset.
 Run ``crossing`` resets one side, or both, in each cycle of a configuration
 access while the block is disabled and idle. Before each access ``VOLUME``
 and a coefficient are set to random values. The access is a read of ``ID``,
-a read of ``VOLUME`` or a write of ``VOLUME``, and the reset starts 0 to 39
-clk cycles (core) or 0 to 15 hclk cycles (host, both) after the address phase,
-at a random phase within that cycle. Then:
+a read of ``VOLUME`` or a write of ``VOLUME``. A core reset starts anywhere
+from 12 clk cycles before the access (the access then starts inside the
+reset) to 39 clk cycles after its address phase, and a host reset, or both,
+0 to 15 hclk cycles after it, each at a random phase within its cycle. A
+last sweep puts a core reset 0 to 47 clk cycles into a read of ``ID``
+followed at once by a read of ``VOLUME``, whose address phase arrives before
+the first access's handshake has wound down. Then:
 
 - An access that is still running must end with OKAY or ERROR, or be
   abandoned by the host reset.
