@@ -297,7 +297,10 @@ simulation, with ``lane_cycles_per_sample`` at 32.000 (LANES = 2), and the
 runs together reach 955 of 955 RTL lines and 377 of 377 branches. ``--only
 mutants`` caught 30 of 30 drawn mutants and 20 of 20 in control logic.
 ``make bench`` passes the same ten runs, and each run also passes with six
-other seeds (21 to 26).
+other seeds (21 to 26). On the synthesized netlist (``build/flow/synth.v``),
+``--only gatesim`` passes every run from three random start states and from
+all ones. The final netlist did not exist yet, so that half of the check
+has not run.
 
 Running
 -------
