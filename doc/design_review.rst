@@ -101,7 +101,7 @@ First review
      - moderate
      - Held address, data, direction and read data have no reset; only the
        handshake flops do.
-     - bench run ``resets`` (each side reset in each cycle of a transfer)
+     - bench run ``crossing`` (each side reset in each cycle of a transfer)
    * - R12
      - The buffer allowance left out port, SRAM hold and clock buffers.
      - moderate

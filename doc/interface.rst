@@ -155,7 +155,12 @@ An access gets an ERROR response and has no effect when:
   that begins during the access may give either response, and then whether
   a write took effect is not defined).
 
-While hresetn is asserted, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+``hresetn`` reaches the slave through a two-flop synchronizer. From the
+fourth hclk edge after ``hresetn`` falls to the second edge after it rises,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low. The slave registers the
+address phase of a transfer even while it is still held in reset, so a
+transfer whose address phase falls in the first cycles after ``hresetn``
+rises is held with ``ahb_hreadyout`` low and then served normally.
 
 Registers
 ---------

@@ -371,8 +371,10 @@ integration notes say so.
 While clk is in reset, the AHB slave answers every access with an ERROR
 response. While hclk is in reset, its request is low, so the clk side
 completes or abandons the half-finished handshake on its own. An access that
-overlaps a clk reset gets an ERROR response, and whether its write took effect
-is not defined, since software must reprogram the block after a reset.
+overlaps a clk reset may get either response, since the slave sees the reset
+through a synchronizer. An OKAY read returns correct data. Whether a write in
+such an access took effect is not defined, since software must reprogram the
+block after a reset.
 
 Minimum reset lengths:
 
