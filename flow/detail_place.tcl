@@ -9,9 +9,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
 # Case analysis holds scan_en and test_mode constant, which hides their nets
-# from repair. Released here, their fanout trees get buffered too.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# from repair. Released here, their fanout trees get buffered too. The CI
+# variant skips repair and only legalizes.
+if {$::env(PLACE_VARIANT) eq "full"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+}
 detailed_placement
 optimize_mirroring
 detailed_placement

@@ -1,9 +1,13 @@
 # Physical flow of pqs, from ORFS synthesis through our own OpenROAD stages
 
-FLOW_DIR ?= $(or $(BUILD),build)/flow
+# The CI variant places without the timing-driven and routability-driven
+# passes and without electrical repair, in a folder of its own, so that CI
+# fits beside the function checks. CI sets CI=true.
+PLACE_VARIANT ?= $(if $(filter true,$(CI)),ci,full)
+FLOW_DIR ?= $(or $(BUILD),build)/$(if $(filter ci,$(PLACE_VARIANT)),flow-ci,flow)
 FLOW_THREADS := 8
-LANES ?= 4
-SCAN_CHAINS ?= 26
+LANES ?= 2
+SCAN_CHAINS ?= 27
 PROJECT_ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -20,7 +24,7 @@ ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pqs/base
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-export FLOW_DIR PLATFORM_DIR LANES SCAN_CHAINS
+export FLOW_DIR PLACE_VARIANT PLATFORM_DIR LANES SCAN_CHAINS
 export FLOW_SDC ?= constraints/pqs_func.sdc
 
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
@@ -41,7 +45,8 @@ define openroad_stage
 	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan place ci-flow ci-constraints ci-flow-bad early check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
+  check-floorplan-bad FORCE
 
 # Synthesis
 $(FLOW_DIR)/synth.hash: FORCE
@@ -90,7 +95,7 @@ $(FLOW_DIR)/slice_place.odb: $(FLOW_DIR)/slice_place.hash $(FLOW_DIR)/scan_swap.
 	$(call openroad_stage,slice_place)
 
 $(FLOW_DIR)/global_place.hash: $(FLOW_DIR)/slice_place.hash FORCE
-	$(call hash_inputs,$< flow/global_place.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+	$(call hash_inputs,$< flow/global_place.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(PLACE_VARIANT))
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.hash $(FLOW_DIR)/slice_place.odb
 	$(call openroad_stage,global_place)
@@ -102,7 +107,7 @@ $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/scan_stitch.hash $(FLOW_DIR)/global_pla
 	$(call openroad_stage,scan_stitch)
 
 $(FLOW_DIR)/detail_place.hash: $(FLOW_DIR)/scan_stitch.hash FORCE
-	$(call hash_inputs,$< flow/detail_place.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+	$(call hash_inputs,$< flow/detail_place.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(PLACE_VARIANT))
 
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.hash $(FLOW_DIR)/scan_stitch.odb
 	$(call openroad_stage,detail_place)
@@ -121,7 +126,38 @@ $(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/timing.hash $(FLOW_DIR)/detail_place
 
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 
-place: $(FLOW_DIR)/reports/timing.txt
+# Cell counts, utilization and bank channel density
+$(FLOW_DIR)/reports/place_report.txt: $(FLOW_DIR)/detail_place.odb flow/place_report.tcl
+	$(call openroad_stage,place_report)
+	@cat $@
+
+place-report: $(FLOW_DIR)/reports/place_report.txt
+
+place: $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/place_report.txt
+
+# Global route of the placed design, for congestion and the track use over
+# the bank block
+$(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/detail_place.hash FORCE
+	$(call hash_inputs,$< flow/global_route.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.hash $(FLOW_DIR)/detail_place.odb
+	$(call openroad_stage,global_route)
+
+$(FLOW_DIR)/reports/global_route.txt: $(FLOW_DIR)/global_route.odb flow/route_report.tcl
+	$(call openroad_stage,route_report)
+	@cat $@
+
+global-route: $(FLOW_DIR)/reports/global_route.txt
+
+# Picture of the placed design for the documents
+PICTURE ?= doc/images/placed.png
+
+picture: $(FLOW_DIR)/detail_place.odb
+	@mkdir -p $(dir $(PICTURE)) $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE_FILE=$(abspath $(PICTURE)) \
+	  $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@test -s $(PICTURE) || { echo "picture: no image written"; exit 1; }
 
 # CI: through global placement and stitching, then the checks that stop a
 # landing. Every STA warning about a name that matches nothing fails it.

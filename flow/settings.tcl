@@ -43,7 +43,9 @@ set synchronizer_stages {{stage_q[0]} {stage_q[1]}}
 
 # Placement
 set place_density 0.62
+set through_hop_driver INVx8_ASAP7_75t_L
 
 # Routing
 set signal_layers {M2 M7}
+set route_layer_adjustment 0.25
 set clock_layers {M4 M7}

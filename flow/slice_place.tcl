@@ -197,10 +197,36 @@ foreach stage {one two} side {in out} {
 }
 close $sites
 
-puts "slice_place: $placed_lane_flops lane flops in $lanes columns, $placed_stage_flops through-bus flops"
+# Long-hop drivers
+# Each stage-one flop drives the hop to stage two through one inverter (SDFH
+# has only QN). That hop crosses the die in a whole cycle and needs no
+# repeaters, so the inverter is made strong and placed beside its flop, and
+# the hop is kept from repair. Repeaters would otherwise land in the west
+# bank channel and pull the bus through it.
+set hop_master [[ord::get_db] findMaster $through_hop_driver]
+set hop_drivers 0
+dict for {pin inst} [dict get $stage_flops one] {
+  set loads {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  set driver [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match INV* [[$driver getMaster] getName]]} {
+    error "slice_place: stage-one flop for $pin does not drive exactly one inverter"
+  }
+  $driver swapMaster $hop_master
+  lassign [$inst getLocation] flop_x flop_y
+  place_on_site $driver [expr {$core_x0 + 0.6 + 3 * $slot_width}] [expr {$flop_y / double($dbu)}]
+  $driver setDoNotTouch 1
+  [[$driver findITerm Y] getNet] setDoNotTouch 1
+  incr hop_drivers
+}
+
+puts "slice_place: $placed_lane_flops lane flops in $lanes columns, $placed_stage_flops through-bus flops, $hop_drivers hop drivers"
 report_to slice_place.txt {
   puts "lane flops placed: $placed_lane_flops in $lanes columns"
   puts "through-bus flops placed: $placed_stage_flops"
+  puts "hop drivers ($through_hop_driver) placed and kept from repair: $hop_drivers"
 }
 
 save_stage slice_place

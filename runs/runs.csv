@@ -2,3 +2,5 @@ run,commit,stage,lanes,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 synth-l2,d828328,synthesis,2,80261,,,,,,16825,runs/synth_lanes.rst
 synth-l4,d828328,synthesis,4,84589,,,,,,17360,runs/synth_lanes.rst
 synth-l8,d828328,synthesis,8,92984,,,,,,18416,runs/synth_lanes.rst
+place-1,82e57f0,detailed placement and global route,2,80228,-274.7,-9566.9,-5.6,0,,17971,runs/place_1.rst
+ci-1,a2618f1,detailed placement (CI variant),2,80225,,,,,,,runs/ci_flow.rst
