@@ -1,9 +1,10 @@
 // Configuration and status registers on clk, and the clk side of the handshake.
-// A synchronized request starts one access, which is decoded, checked and
-// carried out in a single cycle, and the read data and response are held with
-// the acknowledge until the request falls. After a clk reset we ignore a
-// request until it has been seen low, because it may be left over from an
-// access that the hclk side has since given up.
+// When the synchronized request is seen we copy the held address, direction
+// and write data into clk registers, decode them in the next cycle and carry
+// out the access in the one after, so the crossing ends at the copies. The
+// read data and response are then held with the acknowledge until the request
+// falls. After a clk reset we ignore a request until it has been seen low,
+// because it may be left over from an access that the hclk side has given up.
 module pqs_config #(
   parameter int LANES = 4
 ) (
@@ -48,16 +49,26 @@ module pqs_config #(
   logic [31:0]            read_data_q;
   logic                   error_q;
 
-  logic                   access;
+  // Access pipeline: capture, decode, execute
+  logic                   capture;
+  logic                   decode_valid_q;
+  logic                   execute_valid_q;
+  logic                   capture_write_q;
+  logic [11:0]            capture_address_q;
+  logic [31:0]            capture_data_q;
+
+  logic                   select_control_q;
+  logic                   select_status_q;
+  logic                   select_volume_q;
+  logic                   select_identity_q;
+  logic                   select_coefficient_q;
+  logic [5:0]             camera_select_q;
+  logic [11:0]            index_select_q;
+
   logic                   protected_ok;
-  logic                   select_control;
-  logic                   select_status;
-  logic                   select_volume;
-  logic                   select_identity;
-  logic                   select_coefficient;
-  logic [3:0]             camera;
-  logic [3:0]             coefficient_index;
   logic                   access_error;
+  logic                   write_ok;
+  logic [11:0]            coefficient_read;
   logic [31:0]            read_value;
   logic                   volume_write;
   logic [5:0][11:0]       coefficient_write;
@@ -75,59 +86,85 @@ module pqs_config #(
     .data_out (request_sync)
   );
 
-  assign access = request_sync && !acknowledge_q && !wait_low_q;
+  assign capture = request_sync && !acknowledge_q && !wait_low_q && !decode_valid_q && !execute_valid_q;
+
+  // Held transfer copies
+  // The hclk registers are stable while the request is up, and these copies
+  // are the only clk flops that read them. No reset, like the held registers.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      capture_write_q   <= config_write;
+      capture_address_q <= config_address;
+      capture_data_q    <= config_write_data;
+    end
+  end
 
   // Address decode
-  assign camera            = config_address[9:6] - 4'd4;
-  assign coefficient_index = config_address[5:2];
-
-  assign select_control     = config_address[11:2] == 10'h000;
-  assign select_status      = config_address[11:2] == 10'h001;
-  assign select_volume      = config_address[11:2] == 10'h002;
-  assign select_identity    = config_address[11:2] == 10'h003;
-  assign select_coefficient = (config_address[11:10] == 2'd0)
-                           && (config_address[9:6] >= 4'd4)
-                           && (config_address[9:6] <= 4'd9)
-                           && (coefficient_index < 4'd12);
+  always_ff @(posedge clk) begin
+    if (decode_valid_q) begin
+      select_control_q     <= capture_address_q[11:2] == 10'h000;
+      select_status_q      <= capture_address_q[11:2] == 10'h001;
+      select_volume_q      <= capture_address_q[11:2] == 10'h002;
+      select_identity_q    <= capture_address_q[11:2] == 10'h003;
+      select_coefficient_q <= capture_address_q[11:10] == 2'd0
+                           && capture_address_q[9:6] >= 4'd4
+                           && capture_address_q[9:6] <= 4'd9
+                           && capture_address_q[5:2] < 4'd12;
+      for (int c = 0; c < 6; c++)
+        camera_select_q[c] <= capture_address_q[9:6] == 4'(c + 4);
+      for (int i = 0; i < 12; i++)
+        index_select_q[i] <= capture_address_q[5:2] == 4'(i);
+    end
+  end
 
   // Protected registers
   assign protected_ok = !enable_q && idle_q;
 
   always_comb begin
     access_error = 1'b0;
-    if (select_control) begin
-      access_error = config_write && config_write_data[1] && (!protected_ok || config_write_data[0]);
-    end else if (select_status || select_identity) begin
-      access_error = config_write;
-    end else if (select_volume || select_coefficient) begin
-      access_error = config_write && !protected_ok;
+    if (select_control_q) begin
+      access_error = capture_write_q && capture_data_q[1] && (!protected_ok || capture_data_q[0]);
+    end else if (select_status_q || select_identity_q) begin
+      access_error = capture_write_q;
+    end else if (select_volume_q || select_coefficient_q) begin
+      access_error = capture_write_q && !protected_ok;
     end else begin
       access_error = 1'b1;
     end
   end
 
+  assign write_ok = execute_valid_q && capture_write_q && !access_error;
+
   // Read data
   always_comb begin
+    coefficient_read = 12'd0;
+    for (int c = 0; c < 6; c++)
+      for (int i = 0; i < 12; i++)
+        if (camera_select_q[c] && index_select_q[i])
+          coefficient_read = coefficient_read | coefficient_value[c][i];
+  end
+
+  always_comb begin
     read_value = 32'd0;
-    if (select_control) begin
+    if (select_control_q) begin
       read_value[0] = enable_q;
     end
-    if (select_status) begin
+    if (select_status_q) begin
       read_value[0]    = idle_q;
       read_value[1]    = enable_q;
       read_value[11:8] = resident_count;
     end
-    if (select_volume) begin
+    if (select_volume_q) begin
       read_value[5:0]   = volume_q[5:0];
       read_value[13:8]  = volume_q[11:6];
       read_value[21:16] = volume_q[17:12];
     end
-    if (select_identity) begin
+    if (select_identity_q) begin
       read_value[31:8] = IDENTITY;
       read_value[7:0]  = 8'(LANES);
     end
-    if (select_coefficient) begin
-      read_value[11:0] = coefficient_value[camera[2:0]][coefficient_index];
+    if (select_coefficient_q) begin
+      read_value[11:0] = coefficient_read;
     end
   end
 
@@ -137,12 +174,16 @@ module pqs_config #(
       acknowledge_q   <= 1'b0;
       wait_low_q      <= 1'b1;
       core_in_reset_q <= 1'b1;
+      decode_valid_q  <= 1'b0;
+      execute_valid_q <= 1'b0;
     end else begin
       core_in_reset_q <= 1'b0;
+      decode_valid_q  <= capture;
+      execute_valid_q <= decode_valid_q;
       if (!request_sync) begin
         wait_low_q <= 1'b0;
       end
-      if (access) begin
+      if (execute_valid_q) begin
         acknowledge_q <= 1'b1;
       end else if (!request_sync) begin
         acknowledge_q <= 1'b0;
@@ -152,7 +193,7 @@ module pqs_config #(
 
   // Response, held until the acknowledge falls, with no reset
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (execute_valid_q) begin
       read_data_q <= read_value;
       error_q     <= access_error;
     end
@@ -166,9 +207,9 @@ module pqs_config #(
       idle_q       <= 1'b0;
     end else begin
       idle_q       <= queue_idle && visibility_idle && pager_idle && refill_idle && sampler_idle && result_idle;
-      invalidate_q <= access && config_write && select_control && !access_error && config_write_data[1];
-      if (access && config_write && select_control && !access_error) begin
-        enable_q <= config_write_data[0];
+      invalidate_q <= write_ok && select_control_q && capture_data_q[1];
+      if (write_ok && select_control_q) begin
+        enable_q <= capture_data_q[0];
       end
     end
   end
@@ -176,7 +217,7 @@ module pqs_config #(
   // Volume and coefficient registers
   // Each is clock gated by its own write, and the gate also opens in reset
   // so that the synchronous reset reaches the flops.
-  assign volume_write = access && config_write && select_volume && !access_error;
+  assign volume_write = write_ok && select_volume_q;
 
   pqs_clock_gate u_volume_gate (
     .clk         (clk),
@@ -189,7 +230,7 @@ module pqs_config #(
     if (!reset_n) begin
       volume_q <= 18'd0;
     end else begin
-      volume_q <= {config_write_data[21:16], config_write_data[13:8], config_write_data[5:0]};
+      volume_q <= {capture_data_q[21:16], capture_data_q[13:8], capture_data_q[5:0]};
     end
   end
 
@@ -197,8 +238,7 @@ module pqs_config #(
     for (genvar i = 0; i < 12; i++) begin : gen_coefficient
       logic [11:0] value_q;
 
-      assign coefficient_write[c][i] = access && config_write && select_coefficient && !access_error
-                                    && (camera == 4'(c)) && (coefficient_index == 4'(i));
+      assign coefficient_write[c][i] = write_ok && select_coefficient_q && camera_select_q[c] && index_select_q[i];
 
       pqs_clock_gate u_gate (
         .clk         (clk),
@@ -211,7 +251,7 @@ module pqs_config #(
         if (!reset_n) begin
           value_q <= 12'd0;
         end else begin
-          value_q <= config_write_data[11:0];
+          value_q <= capture_data_q[11:0];
         end
       end
 
