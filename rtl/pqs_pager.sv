@@ -4,8 +4,9 @@
 // every sample the same sequence number that the sampler will count. Each
 // distinct page of a sample goes through a lookup pipeline, one page a cycle:
 // the page is formed, compared against the eight tags (registered), and then
-// hits or takes a slot and queues a slab request. lookup_sequence tells the
-// sampler which sample is still being looked up.
+// hits or takes a slot and queues a slab request. The queue feeds an offer
+// register, so the request port is driven straight from flops.
+// lookup_sequence tells the sampler which sample is still being looked up.
 module pqs_pager (
   input  logic             clk,
   input  logic             reset_n,
@@ -38,12 +39,6 @@ module pqs_pager (
   output logic [3:0]       resident_count,
   output logic             idle
 );
-
-  typedef enum logic [1:0] {
-    SLOT_FREE     = 2'd0,
-    SLOT_FILLING  = 2'd1,
-    SLOT_RESIDENT = 2'd2
-  } slot_state_t;
 
   typedef struct packed {
     logic [8:0] page;
@@ -80,7 +75,7 @@ module pqs_pager (
   // Buffer walk
   logic [3:0]       walk_ahead_q;
   logic             walk_started_q;
-  logic [2:0]       walk_entry_q;
+  logic [2:0]       walk_select_q;
   logic [2:0]       walk_camera_q;
   logic [1:0]       walk_level_q;
   logic [7:0]       walk_sequence_q;
@@ -91,6 +86,8 @@ module pqs_pager (
   logic             entry_available;
   logic             walk_enter;
   logic             walk_emit;
+  logic             walk_leave;
+  logic             walk_accept;
 
   // Sample, page set, lookup and match stages
   logic             sample_valid_q;
@@ -121,6 +118,7 @@ module pqs_pager (
   logic [7:0]       match_sequence_q;
   logic             match_last_q;
   logic [7:0]       match_slots_q;
+  logic             match_hit_q;
 
   logic             match_hit;
   logic             match_done;
@@ -130,17 +128,16 @@ module pqs_pager (
   logic             pages_emit;
   logic             pages_accept;
   logic             sample_move;
-  logic             sample_accept;
 
-  // Slot table
+  // Slot table. A slot is free, resident or, with neither bit, filling.
   logic [7:0][31:0] slot_tag_q;
-  slot_state_t      slot_state_q [8];
+  logic [7:0]       slot_free_q;
+  logic [7:0]       slot_resident_q;
   logic [7:0][7:0]  slot_last_use_q;
   logic [7:0]       slot_in_use_q;
   logic [7:0]       lookup_sequence_q;
   logic [3:0]       resident_count_q;
 
-  logic [7:0]       free_slots;
   logic [7:0]       filling_slots;
   logic [7:0]       reclaimable_slots;
   logic [7:0]       candidate_slots;
@@ -153,39 +150,53 @@ module pqs_pager (
   logic [7:0]       lookup_hits;
   logic [7:0]       match_slots_next;
 
-  // Request queue
+  // Request queue and offer register
   logic [7:0][2:0]  request_slot_q;
-  logic [2:0]       request_write_q;
-  logic [2:0]       request_read_q;
-  logic [3:0]       request_count_q;
+  logic [3:0]       request_write_q;
+  logic [7:0]       request_read_q;
+  logic             request_read_wrap_q;
+  logic             request_waiting;
   logic             request_pop;
+  logic [2:0]       request_head;
+  logic             offer_valid_q;
+  logic [2:0]       offer_slot_q;
+  logic [31:0]      offer_page_q;
+  logic             offer_load;
 
   // Buffer walk
   // walk_ahead_q counts the entries that the walk has entered and that are
-  // not yet released, and the entry being walked keeps its own pointer.
+  // not yet released. walk_select_q points at the entry being walked, or the
+  // next one to enter, which is always buffer_head + walk_ahead_q because a
+  // release moves both. Keeping it in a register takes the adder out of the
+  // buffer read.
+  assign pager_select    = walk_select_q;
+  assign entry_available = buffer_valid[walk_select_q] && !walk_ahead_q[3];
   assign walk_enter      = !walk_started_q && entry_available;
-  assign pager_select    = walk_started_q ? walk_entry_q : buffer_head + walk_ahead_q[2:0];
-  assign entry_available = buffer_valid[pager_select] && !walk_ahead_q[3];
   assign entry_views     = pager_entry[21:16];
   assign entry_cameras   = pager_entry[294:25];
   assign later_views     = entry_views & (6'b111110 << walk_camera_q);
 
-  assign walk_emit = walk_started_q && sample_accept;
-
-  always_ff @(posedge clk) begin
-    if (walk_enter)
-      walk_entry_q <= pager_select;
-  end
+  // The walk loads the sample stage only when the stage is sure to move on
+  // in this cycle, judged from registers alone, which keeps the slot
+  // allocation out of the walk and the buffer read.
+  assign walk_accept = !sample_valid_q || !pages_valid_q
+                    || (pages_last && (!lookup_valid_q || !match_valid_q));
+  assign walk_emit   = walk_started_q && walk_accept;
+  assign walk_leave  = (walk_enter && entry_views == 6'd0)
+                    || (walk_emit && walk_level_q == 2'd3 && later_views == 6'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_ahead_q    <= 4'd0;
+      walk_select_q   <= 3'd0;
       walk_started_q  <= 1'b0;
       walk_camera_q   <= 3'd0;
       walk_level_q    <= 2'd0;
       walk_sequence_q <= 8'd0;
     end else begin
       walk_ahead_q <= walk_ahead_q + {3'd0, walk_enter} - {3'd0, query_release};
+      if (walk_leave)
+        walk_select_q <= walk_select_q + 3'd1;
       if (walk_enter && entry_views != 6'd0) begin
         walk_started_q <= 1'b1;
         walk_camera_q  <= lowest_view(entry_views);
@@ -205,7 +216,7 @@ module pqs_pager (
   assign head_walked = walk_ahead_q != 4'd0;
 
   // Pipeline flow
-  assign match_hit     = match_slots_q != 8'd0;
+  assign match_hit     = match_hit_q;
   assign match_done    = match_valid_q && (match_hit || victim_found);
   assign match_accept  = !match_valid_q || match_done;
   assign lookup_move   = lookup_valid_q && match_accept;
@@ -213,7 +224,6 @@ module pqs_pager (
   assign pages_emit    = pages_valid_q && lookup_accept;
   assign pages_accept  = !pages_valid_q || (pages_emit && pages_last);
   assign sample_move   = sample_valid_q && pages_accept;
-  assign sample_accept = !sample_valid_q || pages_accept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -223,8 +233,10 @@ module pqs_pager (
       lookup_valid_q <= 1'b0;
       match_valid_q  <= 1'b0;
     end else begin
-      if (sample_accept)
-        sample_valid_q <= walk_started_q;
+      if (walk_emit)
+        sample_valid_q <= 1'b1;
+      else if (sample_move)
+        sample_valid_q <= 1'b0;
       if (pages_accept)
         pages_valid_q <= sample_valid_q;
       if (sample_move)
@@ -280,7 +292,7 @@ module pqs_pager (
   // the lookup behind gets the same answer as if it had waited a cycle.
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      lookup_hits[slot]      = slot_state_q[slot] != SLOT_FREE && slot_tag_q[slot] == lookup_page_q;
+      lookup_hits[slot]      = !slot_free_q[slot] && slot_tag_q[slot] == lookup_page_q;
       match_slots_next[slot] = allocate_slots[slot] ? lookup_page_q == match_page_q : lookup_hits[slot];
     end
   end
@@ -291,20 +303,18 @@ module pqs_pager (
       match_sequence_q <= lookup_sample_q;
       match_last_q     <= lookup_last_q;
       match_slots_q    <= match_slots_next;
+      match_hit_q      <= match_slots_next != 8'd0;
     end
   end
 
   // Hit or allocate
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      free_slots[slot]        = slot_state_q[slot] == SLOT_FREE;
-      filling_slots[slot]     = slot_state_q[slot] == SLOT_FILLING;
-      slot_resident[slot]     = slot_state_q[slot] == SLOT_RESIDENT;
-      reclaimable_slots[slot] = slot_resident[slot] && !slot_in_use_q[slot];
-    end
-    candidate_slots = free_slots != 8'd0 ? free_slots : reclaimable_slots;
-    victim_slots    = candidate_slots & (~candidate_slots + 8'd1);
-    victim_found    = candidate_slots != 8'd0;
+    filling_slots     = ~slot_free_q & ~slot_resident_q;
+    reclaimable_slots = slot_resident_q & ~slot_in_use_q;
+    candidate_slots   = slot_free_q != 8'd0 ? slot_free_q : reclaimable_slots;
+    victim_found      = slot_free_q != 8'd0 || reclaimable_slots != 8'd0;
+    for (int slot = 0; slot < 8; slot++)
+      victim_slots[slot] = candidate_slots[slot] && (candidate_slots & ((8'd1 << slot) - 8'd1)) == 8'd0;
     victim_index    = 3'd0;
     for (int slot = 7; slot >= 0; slot--)
       if (candidate_slots[slot])
@@ -317,22 +327,24 @@ module pqs_pager (
   // Slot table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        slot_state_q[slot]  <= SLOT_FREE;
-        slot_in_use_q[slot] <= 1'b0;
-      end
+      slot_free_q       <= 8'hff;
+      slot_resident_q   <= 8'd0;
+      slot_in_use_q     <= 8'd0;
       lookup_sequence_q <= 8'd0;
       resident_count_q  <= 4'd0;
     end else begin
       for (int slot = 0; slot < 8; slot++) begin
         if (invalidate) begin
-          slot_state_q[slot]  <= SLOT_FREE;
-          slot_in_use_q[slot] <= 1'b0;
+          slot_free_q[slot]     <= 1'b1;
+          slot_resident_q[slot] <= 1'b0;
+          slot_in_use_q[slot]   <= 1'b0;
         end else begin
-          if (allocate_slots[slot])
-            slot_state_q[slot] <= SLOT_FILLING;
-          else if (resident_valid && resident_slot == 3'(slot))
-            slot_state_q[slot] <= SLOT_RESIDENT;
+          if (allocate_slots[slot]) begin
+            slot_free_q[slot]     <= 1'b0;
+            slot_resident_q[slot] <= 1'b0;
+          end else if (resident_valid && resident_slot == 3'(slot)) begin
+            slot_resident_q[slot] <= 1'b1;
+          end
           // A hit in the cycle of a completion keeps the slot in use.
           if (use_slots[slot])
             slot_in_use_q[slot] <= 1'b1;
@@ -342,7 +354,7 @@ module pqs_pager (
       end
       if (match_done && match_last_q)
         lookup_sequence_q <= match_sequence_q + 8'd1;
-      resident_count_q <= 4'($countones(slot_resident));
+      resident_count_q <= 4'($countones(slot_resident_q));
     end
   end
 
@@ -356,39 +368,61 @@ module pqs_pager (
   end
 
   assign slot_tag        = slot_tag_q;
+  assign slot_resident   = slot_resident_q;
   assign lookup_sequence = lookup_sequence_q;
   assign resident_count  = resident_count_q;
 
   // Request queue. It holds one entry per filling slot, so it never
   // overflows. A slot stays filling, with its tag, until long after its
   // request has left, so the queue keeps the slot and reads the page from
-  // the tag.
-  assign request_pop        = request_count_q != 4'd0 && slab_request_ready;
-  assign request_slot       = request_slot_q[request_read_q];
-  assign slab_request_valid = request_count_q != 4'd0;
-  assign slab_request_page  = slot_tag_q[request_slot];
-  assign request_accepted   = request_pop;
+  // the tag when the entry moves into the offer register. slab_request_ready
+  // arrives late, so the read pointer is one-hot and the port only enables
+  // a rotation. Both pointers carry a wrap bit.
+  assign request_waiting = request_read_q != 8'(1 << request_write_q[2:0])
+                        || request_read_wrap_q != request_write_q[3];
+  assign offer_load      = !offer_valid_q || slab_request_ready;
+  assign request_pop     = offer_load && request_waiting;
+
+  always_comb begin
+    request_head = 3'd0;
+    for (int entry = 0; entry < 8; entry++)
+      if (request_read_q[entry])
+        request_head = request_head | request_slot_q[entry];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request_write_q <= 3'd0;
-      request_read_q  <= 3'd0;
-      request_count_q <= 4'd0;
+      request_write_q     <= 4'd0;
+      request_read_q      <= 8'd1;
+      request_read_wrap_q <= 1'b0;
+      offer_valid_q       <= 1'b0;
     end else begin
       if (allocate)
-        request_write_q <= request_write_q + 3'd1;
-      if (request_pop)
-        request_read_q <= request_read_q + 3'd1;
-      request_count_q <= request_count_q + {3'd0, allocate} - {3'd0, request_pop};
+        request_write_q <= request_write_q + 4'd1;
+      if (request_pop) begin
+        request_read_q      <= {request_read_q[6:0], request_read_q[7]};
+        request_read_wrap_q <= request_read_wrap_q ^ request_read_q[7];
+      end
+      if (offer_load)
+        offer_valid_q <= request_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
     if (allocate)
-      request_slot_q[request_write_q] <= victim_index;
+      request_slot_q[request_write_q[2:0]] <= victim_index;
+    if (request_pop) begin
+      offer_slot_q <= request_head;
+      offer_page_q <= slot_tag_q[request_head];
+    end
   end
 
+  assign slab_request_valid = offer_valid_q;
+  assign slab_request_page  = offer_page_q;
+  assign request_accepted   = offer_valid_q && slab_request_ready;
+  assign request_slot       = offer_slot_q;
+
   assign idle = !walk_started_q && !sample_valid_q && !pages_valid_q && !lookup_valid_q
-             && !match_valid_q && request_count_q == 4'd0 && filling_slots == 8'd0;
+             && !match_valid_q && !request_waiting && !offer_valid_q && filling_slots == 8'd0;
 
 endmodule
