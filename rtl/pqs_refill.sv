@@ -28,10 +28,11 @@ module pqs_refill (
 
   // Slot queue
   logic [7:0][2:0]    slot_queue_q;
-  logic [2:0]         slot_write_q;
-  logic [2:0]         slot_read_q;
-  logic [3:0]         slot_count_q;
+  logic [3:0]         slot_write_q;
+  logic [3:0]         slot_read_q;
   logic [5:0]         beat_q;
+  logic               beat_bank_last_q;
+  logic               beat_last_q;
   logic               slot_pop;
 
   // Beat buffer
@@ -39,6 +40,8 @@ module pqs_refill (
   logic [1:0][2:0]    buffer_slot_q;
   logic [1:0][5:0]    buffer_beat_q;
   logic [1:0]         buffer_full_q;
+  logic [1:0]         buffer_full_next;
+  logic               ready_q;
   logic               buffer_write_q;
   logic               buffer_read_q;
   logic               accept;
@@ -57,30 +60,39 @@ module pqs_refill (
   logic [5:0]         head_beat;
   logic               head_pop;
 
-  assign slab_refill_ready = buffer_full_q != 2'b11;
-  assign accept            = slab_refill_valid && slab_refill_ready;
-  assign slot_pop          = accept && beat_q == 6'd63;
+  // The port signals arrive late in the cycle, so they only enable
+  // increments. The pointers carry a wrap bit, so the queue needs no count.
+  // The beat number counts in two 3-bit halves, and the carry between them
+  // and the last beat of a page are known from registers.
+  assign slab_refill_ready = ready_q;
+  assign accept            = slab_refill_valid && ready_q;
+  assign slot_pop          = accept && beat_last_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_write_q <= 3'd0;
-      slot_read_q  <= 3'd0;
-      slot_count_q <= 4'd0;
-      beat_q       <= 6'd0;
+      slot_write_q <= 4'd0;
+      slot_read_q  <= 4'd0;
+      beat_q           <= 6'd0;
+      beat_bank_last_q <= 1'b0;
+      beat_last_q      <= 1'b0;
     end else begin
       if (request_accepted)
-        slot_write_q <= slot_write_q + 3'd1;
+        slot_write_q <= slot_write_q + 4'd1;
       if (slot_pop)
-        slot_read_q <= slot_read_q + 3'd1;
-      slot_count_q <= slot_count_q + {3'd0, request_accepted} - {3'd0, slot_pop};
-      if (accept)
-        beat_q <= beat_q + 6'd1;
+        slot_read_q <= slot_read_q + 4'd1;
+      if (accept) begin
+        beat_q[2:0]      <= beat_q[2:0] + 3'd1;
+        beat_bank_last_q <= beat_q[2:0] == 3'd6;
+        beat_last_q      <= beat_q == 6'd62;
+      end
+      if (accept && beat_bank_last_q)
+        beat_q[5:3] <= beat_q[5:3] + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (request_accepted)
-      slot_queue_q[slot_write_q] <= request_slot;
+      slot_queue_q[slot_write_q[2:0]] <= request_slot;
   end
 
   // A free entry samples the refill data in every cycle, so the port's valid
@@ -91,7 +103,7 @@ module pqs_refill (
         buffer_data_q[entry] <= slab_refill_data;
     end
     if (accept) begin
-      buffer_slot_q[buffer_write_q] <= slot_queue_q[slot_read_q];
+      buffer_slot_q[buffer_write_q] <= slot_queue_q[slot_read_q[2:0]];
       buffer_beat_q[buffer_write_q] <= beat_q;
     end
   end
@@ -104,21 +116,29 @@ module pqs_refill (
   assign write_advance = !write_valid_q || taken;
   assign head_pop      = write_advance && head_full && word_q == 2'd3;
 
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (accept && buffer_write_q == 1'(entry))
+        buffer_full_next[entry] = 1'b1;
+      else if (head_pop && buffer_read_q == 1'(entry))
+        buffer_full_next[entry] = 1'b0;
+      else
+        buffer_full_next[entry] = buffer_full_q[entry];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       buffer_full_q  <= 2'b00;
+      ready_q        <= 1'b1;
       buffer_write_q <= 1'b0;
       buffer_read_q  <= 1'b0;
       write_valid_q  <= 1'b0;
       write_enable_q <= 8'd0;
       word_q         <= 2'd0;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (accept && buffer_write_q == 1'(entry))
-          buffer_full_q[entry] <= 1'b1;
-        else if (head_pop && buffer_read_q == 1'(entry))
-          buffer_full_q[entry] <= 1'b0;
-      end
+      buffer_full_q <= buffer_full_next;
+      ready_q       <= buffer_full_next != 2'b11;
       if (accept)
         buffer_write_q <= !buffer_write_q;
       if (head_pop)
@@ -150,6 +170,6 @@ module pqs_refill (
   assign resident_valid = write_valid_q && write_last_q && taken;
   assign resident_slot  = write_address_q[7:5];
 
-  assign idle = buffer_full_q == 2'b00 && !write_valid_q && slot_count_q == 4'd0 && beat_q == 6'd0;
+  assign idle = buffer_full_q == 2'b00 && !write_valid_q && slot_write_q == slot_read_q && beat_q == 6'd0;
 
 endmodule
