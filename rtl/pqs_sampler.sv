@@ -5,6 +5,7 @@
 // the sample due to start. Each cycle we look up the candidate's corner pages
 // by tag among the resident slots and register the answer, so a sample starts
 // from registered state once the pager has passed it and its pages are in.
+// The candidate is itself a register, loaded from the stages' next state.
 // A started sample reads word 0 to 3 of its corners every 8/LANES cycles.
 module pqs_sampler #(
   parameter int LANES = 4
@@ -162,7 +163,7 @@ module pqs_sampler #(
   // Buffer walk
   logic [3:0]       walk_ahead_q;
   logic             walk_started_q;
-  logic [2:0]       walk_entry_q;
+  logic [2:0]       walk_select_q;
   logic [2:0]       walk_camera_q;
   logic [1:0]       walk_level_q;
   logic [7:0]       walk_sequence_q;
@@ -173,6 +174,8 @@ module pqs_sampler #(
   logic             entry_available;
   logic             walk_enter;
   logic             walk_emit;
+  logic             walk_leave;
+  logic             walk_accept;
   logic             sample_load;
 
   // Sample, page set and next stages
@@ -195,11 +198,15 @@ module pqs_sampler #(
   logic             pages_move;
   logic             pages_accept;
   logic             sample_move;
-  logic             sample_accept;
+  token_t           pages_setup;
+  logic             pages_valid_update;
+  token_t           pages_update;
+  logic             next_valid_update;
+  token_t           next_update;
 
   // Page lookup
-  token_t           source;
-  logic             source_sample;
+  logic             candidate_valid_q;
+  token_t           candidate_q;
   logic [7:0]       group_hits;
   logic [1:0][7:0]  x_hits;
   logic [1:0][7:0]  y_hits;
@@ -279,34 +286,43 @@ module pqs_sampler #(
 
   // Buffer walk
   // walk_ahead_q counts the entries that the walk has entered and that are
-  // not yet released, and the entry being walked keeps its own pointer.
-  assign sampler_select  = walk_started_q ? walk_entry_q : buffer_head + walk_ahead_q[2:0];
-  assign entry_available = buffer_valid[sampler_select] && !walk_ahead_q[3];
+  // not yet released. walk_select_q points at the entry being walked, or the
+  // next one to enter, which is always buffer_head + walk_ahead_q because a
+  // release moves both. Keeping it in a register takes the adder out of the
+  // buffer read.
+  assign sampler_select  = walk_select_q;
+  assign entry_available = buffer_valid[walk_select_q] && !walk_ahead_q[3];
   assign entry_views     = sampler_entry[21:16];
   assign entry_cameras   = sampler_entry[294:25];
   assign later_views     = entry_views & (6'b111110 << walk_camera_q);
 
+  // The walk loads the sample stage only when one of the three stages is
+  // empty, which guarantees that the stage moves on in this cycle. That keeps
+  // the start decision out of the walk and the buffer read, at the cost of a
+  // cycle when all three stages are full.
+  assign walk_accept = !sample_valid_q || !pages_valid_q || !next_valid_q;
+
   // Every query, seen or not, reserves a weight entry when the walk enters it,
   // which keeps the queue's weight reads in step with the buffer.
   assign walk_enter  = !walk_started_q && entry_available && weight_reserved_q != 3'd4
-                    && (entry_views != 6'd0 || sample_accept);
-  assign walk_emit   = walk_started_q && sample_accept;
+                    && (entry_views != 6'd0 || walk_accept);
+  assign walk_emit   = walk_started_q && walk_accept;
+  assign walk_leave  = (walk_enter && entry_views == 6'd0)
+                    || (walk_emit && walk_level_q == 2'd3 && later_views == 6'd0);
   assign sample_load = walk_emit || (walk_enter && entry_views == 6'd0);
-
-  always_ff @(posedge clk) begin
-    if (walk_enter)
-      walk_entry_q <= sampler_select;
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_ahead_q    <= 4'd0;
+      walk_select_q   <= 3'd0;
       walk_started_q  <= 1'b0;
       walk_camera_q   <= 3'd0;
       walk_level_q    <= 2'd0;
       walk_sequence_q <= 8'd0;
     end else begin
       walk_ahead_q <= walk_ahead_q + {3'd0, walk_enter} - {3'd0, query_release_q};
+      if (walk_leave)
+        walk_select_q <= walk_select_q + 3'd1;
       if (walk_enter && entry_views != 6'd0) begin
         walk_started_q <= 1'b1;
         walk_camera_q  <= lowest_view(entry_views);
@@ -324,11 +340,10 @@ module pqs_sampler #(
   end
 
   // Pipeline flow
-  assign next_accept   = !next_valid_q || start || open_empty;
-  assign pages_move    = pages_valid_q && next_accept;
-  assign pages_accept  = !pages_valid_q || next_accept;
-  assign sample_move   = sample_valid_q && pages_accept;
-  assign sample_accept = !sample_valid_q || pages_accept;
+  assign next_accept  = !next_valid_q || start || open_empty;
+  assign pages_move   = pages_valid_q && next_accept;
+  assign pages_accept = !pages_valid_q || next_accept;
+  assign sample_move  = sample_valid_q && pages_accept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -336,13 +351,28 @@ module pqs_sampler #(
       pages_valid_q  <= 1'b0;
       next_valid_q   <= 1'b0;
     end else begin
-      if (sample_accept)
-        sample_valid_q <= sample_load;
-      if (pages_accept)
-        pages_valid_q <= sample_valid_q;
-      if (next_accept)
-        next_valid_q <= pages_valid_q;
+      if (sample_load)
+        sample_valid_q <= 1'b1;
+      else if (sample_move)
+        sample_valid_q <= 1'b0;
+      pages_valid_q <= pages_valid_update;
+      next_valid_q  <= next_valid_update;
     end
+  end
+
+  always_comb begin
+    pages_setup.empty       = sample_empty_q;
+    pages_setup.last        = sample_last_q;
+    pages_setup.query_index = sample_query_index_q;
+    pages_setup.number      = sample_sequence_q;
+    pages_setup.group       = sample_group_q;
+    pages_setup.x           = axis_setup(sample_u_q, sample_group_q[1:0], volume_size[5:0]);
+    pages_setup.y           = axis_setup(sample_v_q, sample_group_q[1:0], volume_size[11:6]);
+    pages_setup.z           = axis_setup(sample_d_q, sample_group_q[1:0], volume_size[17:12]);
+    pages_valid_update = pages_accept ? sample_valid_q : pages_valid_q;
+    pages_update       = sample_move ? pages_setup : pages_q;
+    next_valid_update  = next_accept ? pages_valid_q : next_valid_q;
+    next_update        = pages_move ? pages_q : next_q;
   end
 
   always_ff @(posedge clk) begin
@@ -356,50 +386,52 @@ module pqs_sampler #(
       sample_v_q           <= entry_cameras[walk_camera_q][29:15];
       sample_d_q           <= entry_cameras[walk_camera_q][44:30];
     end
-    if (sample_move) begin
-      pages_q.empty       <= sample_empty_q;
-      pages_q.last        <= sample_last_q;
-      pages_q.query_index <= sample_query_index_q;
-      pages_q.number      <= sample_sequence_q;
-      pages_q.group       <= sample_group_q;
-      pages_q.x           <= axis_setup(sample_u_q, sample_group_q[1:0], volume_size[5:0]);
-      pages_q.y           <= axis_setup(sample_v_q, sample_group_q[1:0], volume_size[11:6]);
-      pages_q.z           <= axis_setup(sample_d_q, sample_group_q[1:0], volume_size[17:12]);
-    end
+    if (sample_move)
+      pages_q <= pages_setup;
     if (pages_move)
       next_q <= pages_q;
   end
 
   // Page lookup. The candidate is the next sample, or the one behind an empty
   // query, so the answer is already registered when an empty query leaves.
-  // Its pages are looked up only once the pager has passed it, because before
-  // that a page found resident may still be replaced for another page.
-  assign source_sample = (next_valid_q && !next_q.empty) || (pages_valid_q && !pages_q.empty);
-  assign source        = next_valid_q && !next_q.empty ? next_q : pages_q;
+  // It is registered from the stages' next state, so in every cycle it holds
+  // exactly what a selection between next_q and pages_q would give. Its pages
+  // are looked up only once the pager has passed it, because before that a
+  // page found resident may still be replaced for another page.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      candidate_valid_q <= 1'b0;
+    else
+      candidate_valid_q <= (next_valid_update && !next_update.empty) || (pages_valid_update && !pages_update.empty);
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_q <= next_valid_update && !next_update.empty ? next_update : pages_update;
+  end
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      group_hits[slot] = slot_resident[slot] && slot_tag[slot][31:27] == source.group;
-      x_hits[0][slot]  = slot_tag[slot][8:0] == source.x.page;
-      x_hits[1][slot]  = slot_tag[slot][8:0] == source.x.page_next;
-      y_hits[0][slot]  = slot_tag[slot][17:9] == source.y.page;
-      y_hits[1][slot]  = slot_tag[slot][17:9] == source.y.page_next;
-      z_hits[0][slot]  = slot_tag[slot][26:18] == source.z.page;
-      z_hits[1][slot]  = slot_tag[slot][26:18] == source.z.page_next;
+      group_hits[slot] = slot_resident[slot] && slot_tag[slot][31:27] == candidate_q.group;
+      x_hits[0][slot]  = slot_tag[slot][8:0] == candidate_q.x.page;
+      x_hits[1][slot]  = slot_tag[slot][8:0] == candidate_q.x.page_next;
+      y_hits[0][slot]  = slot_tag[slot][17:9] == candidate_q.y.page;
+      y_hits[1][slot]  = slot_tag[slot][17:9] == candidate_q.y.page_next;
+      z_hits[0][slot]  = slot_tag[slot][26:18] == candidate_q.z.page;
+      z_hits[1][slot]  = slot_tag[slot][26:18] == candidate_q.z.page_next;
     end
     for (int bank = 0; bank < 8; bank++) begin
       bank_hits[bank] = group_hits
-                      & x_hits[source.x.crossing && !1'(bank)]
-                      & y_hits[source.y.crossing && !1'(bank >> 1)]
-                      & z_hits[source.z.crossing && !1'(bank >> 2)];
+                      & x_hits[candidate_q.x.crossing && !1'(bank)]
+                      & y_hits[candidate_q.y.crossing && !1'(bank >> 1)]
+                      & z_hits[candidate_q.z.crossing && !1'(bank >> 2)];
       bank_found[bank] = bank_hits[bank] != 8'd0;
       bank_slot[bank]  = 3'd0;
       for (int slot = 0; slot < 8; slot++)
         if (bank_hits[bank][slot])
           bank_slot[bank] = bank_slot[bank] | 3'(slot);
     end
-    ready_next = source_sample && lookup_sequence != source.number
-              && (bank_found | ~bank_reads(source)) == 8'hff;
+    ready_next = candidate_valid_q && lookup_sequence != candidate_q.number
+              && (bank_found | ~bank_reads(candidate_q)) == 8'hff;
   end
 
   always_ff @(posedge clk) begin
