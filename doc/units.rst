@@ -209,10 +209,16 @@ Signal                      Width Cycle Meaning
 
 ``j`` runs from 0 to ``8/LANES - 1`` after every load. On a load, lane ``l``
 takes byte ``l + LANES j`` of every corner word into its ``feature_q``. The
-lane's pipeline is: ``lerp_x_q`` (four x lerps), ``lerp_y_q``, ``lerp_z_q``,
-``product_q`` (``s * q_L``) and ``accumulator_q`` (``32/LANES`` channels of
-24 bits). With ``lane_op_last`` the accumulate stage writes the saturated sum
-to the result unit and clears the accumulator:
+lane's pipeline then has one register stage a cycle: ``feature_byte_q`` (byte
+``j`` of the eight corners, beside the lane's own copy of the op's controls),
+``lerp_x_q`` (four x lerps), ``lerp_y_q``, ``lerp_z_q``, ``product_q``
+(``s * q_L``, beside ``accumulator_read_q``), ``accumulator_sum_q`` and
+``accumulator_q`` (``32/LANES`` channels of 24 bits). An op in cycle C reads
+its accumulator in cycle C+4 and writes it back at the end of cycle C+6. This
+is safe because the next op on the same slot comes a whole sample later, at
+least four cycles. With ``lane_op_last`` the write stage clears the
+accumulator and sends the saturated sum to the result unit, with
+``result_write`` high in cycle C+7:
 
 ====================== ===== ========================================
 ``pqs_lane`` output    Width Meaning

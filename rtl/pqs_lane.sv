@@ -1,9 +1,11 @@
 // Channel lane LANE of LANES. It handles channels LANE, LANE + LANES, ... of
 // every sample. On lane_load the feature registers take this lane's bytes of
-// all eight corner words, and each op then runs one of those bytes through the
-// x, y and z lerps, the weight product and the accumulate stage. On the
-// query's last sample the accumulate stage sends the saturated sum of each
-// channel to the result unit and restarts that accumulator from zero.
+// all eight corner words. Each op then picks one byte of every corner into
+// the operand registers, beside its own copy of the op's controls, and runs
+// them through the x, y and z lerps, the weight product, the accumulator sum
+// and the accumulator write. On the query's last sample the sum of each
+// channel goes to the result unit, saturated, and the accumulator restarts
+// from zero.
 module pqs_lane #(
     parameter int LANES = 4,
     parameter int LANE  = 0
@@ -47,9 +49,9 @@ module pqs_lane #(
   endfunction
 
   // feature registers
-  logic                          feature_clock;
-  logic [7:0][BYTES-1:0][7:0]    feature_q;
-  logic [7:0][BYTES-1:0][7:0]    feature_next;
+  logic                       feature_clock;
+  logic [7:0][BYTES-1:0][7:0] feature_q;
+  logic [7:0][BYTES-1:0][7:0] feature_next;
 
   for (genvar corner = 0; corner < 8; corner++) begin : gen_feature
     for (genvar index = 0; index < BYTES; index++) begin : gen_byte
@@ -68,22 +70,41 @@ module pqs_lane #(
     feature_q <= feature_next;
   end
 
-  // byte select and x lerps
-  logic signed [7:0] corner_feature [8];
-  logic [3:0][7:0]   lerp_x_next;
+  // byte select into the operand registers
+  logic [7:0][7:0] feature_byte_next;
 
   for (genvar corner = 0; corner < 8; corner++) begin : gen_corner
     if (BYTES == 1) begin : gen_single_byte
-      assign corner_feature[corner] = feature_q[corner][0];
+      assign feature_byte_next[corner] = feature_q[corner][0];
     end else begin : gen_byte_select
-      assign corner_feature[corner] = feature_q[corner][lane_op_byte[BYTE_BITS-1:0]];
+      assign feature_byte_next[corner] = feature_q[corner][lane_op_byte[BYTE_BITS-1:0]];
     end
   end
 
-  for (genvar pair = 0; pair < 4; pair++) begin : gen_lerp_x
-    assign lerp_x_next[pair] = lerp(corner_feature[2 * pair], corner_feature[2 * pair + 1], lane_op_fraction[3:0]);
+  logic                 operand_clock;
+  logic                 operand_valid_q;
+  logic [7:0][7:0]      feature_byte_q;
+  logic [11:0]          operand_fraction_q;
+  logic [7:0]           operand_weight_q;
+  logic [SLOT_BITS-1:0] operand_slot_q;
+  logic                 operand_last_q;
+
+  pqs_clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (lane_op_valid),
+      .test_enable (test_enable),
+      .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    feature_byte_q     <= feature_byte_next;
+    operand_fraction_q <= lane_op_fraction;
+    operand_weight_q   <= lane_op_weight;
+    operand_slot_q     <= lane_op_slot[SLOT_BITS-1:0];
+    operand_last_q     <= lane_op_last;
   end
 
+  // x lerps
   logic                 lerp_x_clock;
   logic                 lerp_x_valid_q;
   logic [3:0][7:0]      lerp_x_q;
@@ -94,26 +115,22 @@ module pqs_lane #(
 
   pqs_clock_gate u_lerp_x_gate (
       .clk         (clk),
-      .enable      (lane_op_valid),
+      .enable      (operand_valid_q),
       .test_enable (test_enable),
       .gated_clock (lerp_x_clock)
   );
 
   always_ff @(posedge lerp_x_clock) begin
-    lerp_x_q          <= lerp_x_next;
-    lerp_x_fraction_q <= lane_op_fraction[11:4];
-    lerp_x_weight_q   <= lane_op_weight;
-    lerp_x_slot_q     <= lane_op_slot[SLOT_BITS-1:0];
-    lerp_x_last_q     <= lane_op_last;
+    for (int pair = 0; pair < 4; pair++) begin
+      lerp_x_q[pair] <= lerp(feature_byte_q[2 * pair], feature_byte_q[2 * pair + 1], operand_fraction_q[3:0]);
+    end
+    lerp_x_fraction_q <= operand_fraction_q[11:4];
+    lerp_x_weight_q   <= operand_weight_q;
+    lerp_x_slot_q     <= operand_slot_q;
+    lerp_x_last_q     <= operand_last_q;
   end
 
   // y lerps
-  logic [1:0][7:0]      lerp_y_next;
-
-  for (genvar pair = 0; pair < 2; pair++) begin : gen_lerp_y
-    assign lerp_y_next[pair] = lerp(lerp_x_q[2 * pair], lerp_x_q[2 * pair + 1], lerp_x_fraction_q[3:0]);
-  end
-
   logic                 lerp_y_clock;
   logic                 lerp_y_valid_q;
   logic [1:0][7:0]      lerp_y_q;
@@ -130,7 +147,9 @@ module pqs_lane #(
   );
 
   always_ff @(posedge lerp_y_clock) begin
-    lerp_y_q          <= lerp_y_next;
+    for (int pair = 0; pair < 2; pair++) begin
+      lerp_y_q[pair] <= lerp(lerp_x_q[2 * pair], lerp_x_q[2 * pair + 1], lerp_x_fraction_q[3:0]);
+    end
     lerp_y_fraction_q <= lerp_x_fraction_q[7:4];
     lerp_y_weight_q   <= lerp_x_weight_q;
     lerp_y_slot_q     <= lerp_x_slot_q;
@@ -183,10 +202,9 @@ module pqs_lane #(
       .gated_clock (product_clock)
   );
 
-  // The accumulator is read a cycle ahead, beside the multiplier, to keep the
-  // slot multiplexer out of the accumulate stage. This needs two ops on one
-  // slot to be at least two cycles apart, and they are a whole sample apart
-  // (32/LANES cycles or more).
+  // The accumulator is read two cycles before it is written back. Two ops on
+  // one slot are a whole sample apart (32/LANES cycles, at least four), so the
+  // read never misses a write still in flight.
   always_ff @(posedge product_clock) begin
     product_q          <= product_next[15:0];
     product_slot_q     <= lerp_z_slot_q;
@@ -194,23 +212,34 @@ module pqs_lane #(
     accumulator_read_q <= accumulator_q[lerp_z_slot_q];
   end
 
-  // accumulate and saturate
-  logic signed [23:0] accumulated;
-  logic [15:0]        saturated;
+  // accumulator sum
+  logic                 sum_clock;
+  logic                 sum_valid_q;
+  logic [23:0]          accumulator_sum_q;
+  logic [SLOT_BITS-1:0] sum_slot_q;
+  logic                 sum_last_q;
 
-  assign accumulated = signed'(accumulator_read_q) + 24'(product_q);
+  pqs_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (product_valid_q),
+      .test_enable (test_enable),
+      .gated_clock (sum_clock)
+  );
 
-  assign saturated = (!accumulated[23] && (accumulated[22:15] != 8'h00)) ? 16'h7fff
-                   : (accumulated[23] && (accumulated[22:15] != 8'hff))  ? 16'h8000
-                   : accumulated[15:0];
+  always_ff @(posedge sum_clock) begin
+    accumulator_sum_q <= accumulator_read_q + 24'(product_q);
+    sum_slot_q        <= product_slot_q;
+    sum_last_q        <= product_last_q;
+  end
 
+  // accumulator write
   // The accumulator gate also opens during reset, because the accumulators
   // are state and take the synchronous reset through the gated clock.
   logic accumulator_clock;
 
   pqs_clock_gate u_accumulator_gate (
       .clk         (clk),
-      .enable      (product_valid_q | ~reset_n),
+      .enable      (sum_valid_q | ~reset_n),
       .test_enable (test_enable),
       .gated_clock (accumulator_clock)
   );
@@ -219,11 +248,17 @@ module pqs_lane #(
     if (!reset_n) begin
       accumulator_q <= '0;
     end else begin
-      accumulator_q[product_slot_q] <= product_last_q ? 24'd0 : accumulated;
+      accumulator_q[sum_slot_q] <= sum_last_q ? 24'd0 : accumulator_sum_q;
     end
   end
 
-  // result write
+  // saturation and result write
+  logic [15:0] saturated;
+
+  assign saturated = (!accumulator_sum_q[23] && (accumulator_sum_q[22:15] != 8'h00)) ? 16'h7fff
+                   : (accumulator_sum_q[23] && (accumulator_sum_q[22:15] != 8'hff))  ? 16'h8000
+                   : accumulator_sum_q[15:0];
+
   logic                 result_clock;
   logic                 result_write_q;
   logic [SLOT_BITS-1:0] result_slot_q;
@@ -231,30 +266,34 @@ module pqs_lane #(
 
   pqs_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (product_valid_q & product_last_q),
+      .enable      (sum_valid_q & sum_last_q),
       .test_enable (test_enable),
       .gated_clock (result_clock)
   );
 
   always_ff @(posedge result_clock) begin
-    result_slot_q  <= product_slot_q;
+    result_slot_q  <= sum_slot_q;
     result_value_q <= saturated;
   end
 
   // stage valids, on the free-running clock
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      operand_valid_q <= 1'b0;
       lerp_x_valid_q  <= 1'b0;
       lerp_y_valid_q  <= 1'b0;
       lerp_z_valid_q  <= 1'b0;
       product_valid_q <= 1'b0;
+      sum_valid_q     <= 1'b0;
       result_write_q  <= 1'b0;
     end else begin
-      lerp_x_valid_q  <= lane_op_valid;
+      operand_valid_q <= lane_op_valid;
+      lerp_x_valid_q  <= operand_valid_q;
       lerp_y_valid_q  <= lerp_x_valid_q;
       lerp_z_valid_q  <= lerp_y_valid_q;
       product_valid_q <= lerp_z_valid_q;
-      result_write_q  <= product_valid_q & product_last_q;
+      sum_valid_q     <= product_valid_q;
+      result_write_q  <= sum_valid_q & sum_last_q;
     end
   end
 
