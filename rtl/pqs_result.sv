@@ -51,6 +51,7 @@ module pqs_result #(
   logic [1:0]  beat_q;
   logic        done_q;
   logic        idle_q;
+  logic [3:0]  beat_select_q;
 
   logic        open_next;
   logic        empty_next;
@@ -58,6 +59,7 @@ module pqs_result #(
   logic        complete;
   logic        take;
   logic        final_take;
+  logic [1:0]  beat_next;
 
   // Lane writes may arrive before, with or after result_open, so the beats
   // start on whichever of the two completes the result.
@@ -68,51 +70,58 @@ module pqs_result #(
     complete     = open_next & (empty_next | (&written_next));
     take         = valid_q & result_ready;
     final_take   = take & (beat_q == 2'd3);
+    beat_next    = final_take ? 2'd0 : take ? beat_q + 2'd1 : beat_q;
   end
 
   always_ff @(posedge clk) begin
     if (result_open) begin
       index_q <= result_open_index;
-      empty_q <= result_open_empty;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      open_q    <= 1'b0;
-      written_q <= '0;
-      valid_q   <= 1'b0;
-      beat_q    <= 2'd0;
-      done_q    <= 1'b0;
-      idle_q    <= 1'b1;
+      open_q        <= 1'b0;
+      empty_q       <= 1'b1;
+      written_q     <= '0;
+      valid_q       <= 1'b0;
+      beat_q        <= 2'd0;
+      beat_select_q <= 4'd0;
+      done_q        <= 1'b0;
+      idle_q        <= 1'b1;
     end else begin
-      done_q <= final_take;
+      done_q        <= final_take;
+      empty_q       <= empty_next;
+      beat_q        <= beat_next;
+      beat_select_q <= empty_next ? 4'd0 : 4'd1 << beat_next;
       if (final_take) begin
         open_q    <= 1'b0;
         written_q <= '0;
         valid_q   <= 1'b0;
-        beat_q    <= 2'd0;
         idle_q    <= 1'b1;
       end else begin
         open_q    <= open_next;
         written_q <= written_next;
         valid_q   <= valid_q | complete;
         idle_q    <= ~open_next & ~(|written_next);
-        if (take) begin
-          beat_q <= beat_q + 2'd1;
-        end
       end
     end
   end
 
   // beat select
+  // The beat is selected one-hot from a register that is zero for a query
+  // with no view, so the port sees two levels of AND-OR after the flops.
   logic [127:0] beat_data;
 
-  assign beat_data = beat_q[1] ? (beat_q[0] ? channel_q[31:24] : channel_q[23:16])
-                              : (beat_q[0] ? channel_q[15:8] : channel_q[7:0]);
+  always_comb begin
+    beat_data = '0;
+    for (int beat = 0; beat < 4; beat++) begin
+      beat_data |= beat_select_q[beat] ? channel_q[8 * beat +: 8] : 128'd0;
+    end
+  end
 
   assign result_valid = valid_q;
-  assign result_data  = empty_q ? 128'd0 : beat_data;
+  assign result_data  = beat_data;
   assign result_index = index_q;
   assign result_last  = (beat_q == 2'd3);
   assign result_done  = done_q;
