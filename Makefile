@@ -41,7 +41,9 @@ ci-sources: model-test fourstate signoff-function
 
 ci-physical: ci-flow early check-floorplan
 
+# CI places with the flow's CI variant (no timing-driven passes), so that
+# both halves fit in about ten minutes.
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-sources ci-physical
+	$(MAKE) --no-print-directory -j2 --output-sync=target PLACE_VARIANT=ci ci-sources ci-physical
 
 .PHONY: help vectors model-test signoff-function ci-sources ci-physical ci
