@@ -88,8 +88,9 @@ Port                Dir   Width Meaning
 ``write_allowed``   out   1
 ``point_available`` out   1     the lookahead pointer is behind the tail
 ``point_request``   in    1     projection reads the next point (cycle T)
-``point_valid``     out   1     cycle T+2
-``point_data``      out   64    x, y, z, index from bit 0
+``point_valid``     out   1     cycle T+3
+``point_data``      out   64    x, y, z, index from bit 0, from a register;
+                                held until the next point read returns
 ``weight_request``  in    1     sampler reads the next query's weights (T)
 ``weight_valid``    out   1     cycle T+2
 ``weight_data``     out   32    the four weights
