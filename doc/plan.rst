@@ -258,7 +258,10 @@ cycles processes one of them a cycle, so that lane ``l`` handles channels
 ``c`` with ``c mod LANES = l``. A clamped corner's bytes are loaded as zero.
 
 With pages resident, samples follow each other without a gap, also across
-query boundaries. The sampler reads the next query's weights and divides
+query boundaries. The one exception is LANES = 8 with queries of one view
+each: a query's four samples then take 16 cycles, less than the lane
+pipeline and the result buffer need to free the result, so each query's last
+sample waits two cycles for the result before it. The sampler reads the next query's weights and divides
 them by its view count while the current query is sampled. The end-of-query
 token travels with a query's last sample. A query with no visible view sends
 its token alone, which takes one sampler cycle.
