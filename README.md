@@ -15,7 +15,29 @@ doc/verification.rst and the review table in doc/design_review.rst.
 
 ## Status
 
-STATUS_TABLE
+Nothing is signed off: no clock tree, routing, GDS or whole `signoff run`
+exists yet. The RTL and its testbench are complete at full size, and the
+design has been placed. The figures below come from commit 186aa1d (the
+placement `place-2`) and the runs named beside them; runs/runs.csv lists
+every run.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Testbench on the RTL | every run passes | 10 of 10 BENCH PASS | `signoff run --only lock,design,bench,mutants` at cf85817 | closed |
+| Throughput, lane cycles per sample | at most 32 | 32.0 | bench run `workload`, same run | closed |
+| Mutants | 26 of 30, 14 of 20 | passed (one control survivor, u_refill idle) | same run | closed |
+| Coverage, lines and branches | 90% | 955 of 955, 377 of 377 | `--only coverage` (doc/verification.rst) | not yet in CI |
+| Planned cells | about 52,000 | 80,261 after synthesis, 79,217 placed | `synth-l2`, `place-2` | over the estimate (runs/synth_lanes.rst) |
+| Setup at SS, 889 ps | no negative slack at sign-off; placed within 5% | WNS -229 ps, TNS -31 ns, placed, ideal clocks | `place-2` | open: projection sums |
+| Hold at SS and FF | no negative slack | -8.6 ps before any tree or repair | `place-2` | open |
+| Outline | 5:4, 53% starting utilization | die 210.6 x 168.5 um, 52.8% | `place-1` | not frozen |
+| SLVT share | at most 28% of cells | 7.4% | `place-1` | closed at placement |
+| Global route on M2 to M7 | no overflow | no overflow | `place-1b` | closed at placement |
+| Static IR drop, DRC, LVS, antenna | 2% per rail, clean | not run | | open |
+
+The specification's 52,000 cells is an estimate, and the locked ceiling is
+104,000; the count and its causes are in runs/synth_lanes.rst. Every open
+item is listed in signoff/pending.
 
 ## Layout of the repository
 
