@@ -96,11 +96,13 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # Configuration handshake, hclk to clk
-# Synthesis names each register after the unit port it drives.
+# Synthesis names each hclk register after the unit port it drives. On the
+# clk side they reach only the request synchronizer and the capture
+# registers (u_config.capture_*).
 set bus_to_core [get_cells {u_ahb_slave.config_*}]
-# The request passes a two-flop synchronizer, and the held address, data and
-# direction stay stable while it is up, so the clk side samples them at least
-# one clk period after they settle. One clk period bounds the crossing.
+# The capture registers load the held address, data and direction once the
+# request has passed its two-flop synchronizer, and those stay stable while
+# the request is up. One clk period bounds the crossing.
 set_max_delay 889 -ignore_clock_latency -from $bus_to_core -to [get_clocks clk]
 # clk and hclk are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from $bus_to_core -to [get_clocks clk]

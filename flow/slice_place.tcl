@@ -8,12 +8,14 @@ load_stage scan_swap
 # may give it. A register that drives a port of its unit takes the port's
 # name, so the stage-two flops are found as out_valid and out_data.
 set lane_groups {
-  feature     8  {feature_q}
-  lerp_x      8  {lerp_x_q}
-  lerp_y      8  {lerp_y_q}
-  lerp_z      8  {lerp_z_q}
-  product     16 {product_q}
-  accumulator 24 {accumulator_q}
+  feature         8  {feature_q}
+  feature_byte    8  {feature_byte_q}
+  lerp_x          8  {lerp_x_q}
+  lerp_y          8  {lerp_y_q}
+  lerp_z          8  {lerp_z_q}
+  product         16 {product_q}
+  accumulator     24 {accumulator_q}
+  accumulator_sum 24 {accumulator_sum_q}
 }
 set through_stage_one {stage_one_valid_q stage_one_data_q}
 set through_stage_two {stage_two_valid_q stage_two_data_q out_valid out_data}
@@ -201,8 +203,10 @@ close $sites
 # Each stage-one flop drives the hop to stage two through one inverter (SDFH
 # has only QN). That hop crosses the die in a whole cycle and needs no
 # repeaters, so the inverter is made strong and placed beside its flop, and
-# the hop is kept from repair. Repeaters would otherwise land in the west
-# bank channel and pull the bus through it.
+# the hop net is kept from repair. Repeaters would otherwise land in the west
+# bank channel and pull the bus through it. The inverter itself stays free,
+# because repair must be able to buffer the flop's output net, which the scan
+# chain later joins.
 set hop_master [[ord::get_db] findMaster $through_hop_driver]
 set hop_drivers 0
 dict for {pin inst} [dict get $stage_flops one] {
@@ -217,7 +221,6 @@ dict for {pin inst} [dict get $stage_flops one] {
   $driver swapMaster $hop_master
   lassign [$inst getLocation] flop_x flop_y
   place_on_site $driver [expr {$core_x0 + 0.6 + 3 * $slot_width}] [expr {$flop_y / double($dbu)}]
-  $driver setDoNotTouch 1
   [[$driver findITerm Y] getNet] setDoNotTouch 1
   incr hop_drivers
 }
@@ -226,7 +229,7 @@ puts "slice_place: $placed_lane_flops lane flops in $lanes columns, $placed_stag
 report_to slice_place.txt {
   puts "lane flops placed: $placed_lane_flops in $lanes columns"
   puts "through-bus flops placed: $placed_stage_flops"
-  puts "hop drivers ($through_hop_driver) placed and kept from repair: $hop_drivers"
+  puts "hop drivers ($through_hop_driver) placed, hop nets kept from repair: $hop_drivers"
 }
 
 save_stage slice_place

@@ -113,8 +113,8 @@ placer had nowhere to put them over the banks, so 231 landed in the west
 bank channel (x from 74.6 to 88.6 um), and those hops ran through the
 channel instead of straight across on M6. The plan needs no repeaters
 there. The slice placement now swaps each hop inverter to INVx8, places it
-beside its stage-one flop and marks the inverter and the hop net
-don't-touch, so repair leaves the hop alone (run ``place-2``).
+beside its stage-one flop and marks the hop net don't-touch, so repair
+leaves the hop alone (runs ``place-1b`` and ``place-2``).
 
 Unit placement
 --------------
