@@ -61,6 +61,12 @@ into 27 chains. The lane columns took the two new lane stages as well
 
   check_floorplan: detail_place, 1716 pins, 11945 flops in 27 chains, starting utilization 52.83%, 0 failures
 
+``make early`` passed its five groups as well. The crossing exceptions now
+cover 362 endpoints, where they covered 6,050 in ``place-1``, because the
+hclk registers no longer reach the clk logic beyond the capture registers::
+
+  figures: timed_endpoints=76628 exceptions=22 excepted_endpoints=362 max_delays_ns=13.389
+
 Before and after
 ----------------
 
