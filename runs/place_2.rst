@@ -22,15 +22,18 @@ don't-touch::
 
   slice_place: 1424 lane flops in 2 columns, 1026 through-bus flops, 513 hop drivers
 
-In ``place-1b`` no hop has a repeater, the repair buffers fell from 6,911 to
+In ``place-1b`` the repair buffers fell from 6,911 to
 6,265, and the west channel went from 38.6% to 36.7% of its rows
 (1,806 cells to 1,698). Global route took 190 s, again with no overflow
-on any layer::
+on any layer. In ``place-2`` every one of the 513 hop nets runs from its
+INVx8 straight to stage two (and, for the valid bit, to the stage-two clock
+gate), so repair left them alone and kept the driver. The route of
+``place-1b``::
 
   M6 over the bank block: 1312 tracks, 238 to 621 nets cross a gcell column (47% at most), 201 to 295 of them through-bus nets
 
-More hops now cross on M6 (201 to 295 per column, from 90 to 419), but
-still not all of them. Of the 513 hop nets, 277 have guides below the bank
+The through-bus nets per column now lie between 201 and 295 (90 to 419
+before), still well short of 513. Of the 513 hop nets, 277 have guides below the bank
 block (y under 82.3 um), so about half of the bus is still routed around the
 block and through the crossbar and lane area. The router's gcells over the
 block are nearly full on M6 in places (7 of 8 tracks at x = 100, y = 120 um),
