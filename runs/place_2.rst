@@ -88,7 +88,7 @@ failing func endpoints                174         213         412
 worst hold, func (ps)                 -5.6        -5.6        -8.6
 global placement                      23 min 22 s 15 min      14 min 3 s
 overflow after global route           0           0           not run
-through-bus nets over the block on M6 90 to 419   201 to 295  not run
+through-bus nets over the block on M6 90 to 419   201 to 295  172 to 250
 ===================================== =========== =========== ===========
 
 Failing func endpoints in ``place-2``, by the units at the two ends of the
@@ -115,7 +115,11 @@ therefore says more about the RTL than the run, and the TNS rises with the
 number of projection endpoints, not with the flow.
 
 The placement times differ mostly with the other flow runs that shared the
-machine, not with the flow. What was not run or checked: global route on ``place-2`` (no time was left),
-so its overflow and M6 figures are not known; no clock tree, timing repair
+machine, not with the flow. Global route on ``place-2`` again ended with no overflow on any layer::
+
+  M6 over the bank block: 1312 tracks, 238 to 583 nets cross a gcell column (44% at most), 172 to 250 of them through-bus nets
+
+so about half of the through bus still goes around the bank block, as in
+``place-1b``. What was not run or checked: no clock tree, timing repair
 or hold repair in any of these runs. The projection RTL changes were not in
 ``place-2``.

@@ -5,4 +5,4 @@ synth-l8,d828328,synthesis,8,92984,,,,,,18416,runs/synth_lanes.rst
 place-1,82e57f0,detailed placement and global route,2,80228,-274.7,-9566.9,-5.6,0,,17971,runs/place_1.rst
 ci-1,a2618f1,detailed placement (CI variant),2,80225,,,,,,,runs/ci_flow.rst
 place-1b,dd68e1f,detailed placement and global route,2,79580,-278.4,-12027.7,-5.6,0,,17959,runs/place_2.rst
-place-2,186aa1d,detailed placement,2,79217,-229.0,-31087.7,-8.6,,,18025,runs/place_2.rst
+place-2,186aa1d,detailed placement and global route,2,79217,-229.0,-31087.7,-8.6,0,,18025,runs/place_2.rst
