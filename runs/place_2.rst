@@ -87,7 +87,7 @@ func TNS (ps)                         -9,567      -12,028     -31,088
 failing func endpoints                174         213         412
 worst hold, func (ps)                 -5.6        -5.6        -8.6
 global placement                      23 min 22 s 15 min      14 min 3 s
-overflow after global route           0           0           not run
+overflow after global route           0           0           0
 through-bus nets over the block on M6 90 to 419   201 to 295  172 to 250
 ===================================== =========== =========== ===========
 
