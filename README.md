@@ -9,6 +9,10 @@ west to east in two flop stages. Configuration is AHB-Lite on its own clock.
 
 ![placed layout](doc/images/placed.png)
 
+Placement density of run `place-1` (commit 9da6403), with the bank block
+along the north edge, the two lane columns in green under it and the
+through-bus stages in yellow along the west and east edges.
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the unit boundaries in doc/units.rst, the test plan in
 doc/verification.rst and the review table in doc/design_review.rst.
