@@ -114,13 +114,16 @@ Port                Dir   Width Meaning
 ``coefficients``    in    144   12 x 12 bits, ``C[r][k]`` at ``[12(4r+k)+11 :
                                 12(4r+k)]``
 ``start``           in    1     a point enters (one cycle)
-``point``           in    48    x, y, z
+``point``           in    48    x, y, z, held for eight cycles from ``start``
 ``busy``            out   1
-``done``            out   1     result valid (one cycle), fixed latency
+``done``            out   1     one cycle, exactly 20 cycles after ``start``
 ``view_ok``         out   1     not dropped by the projection
 ``u0``, ``v0``,     out   15    level-0 coordinates, four fraction bits
 ``d0``
 =================== ===== ===== ==============================================
+
+The outputs are valid in the cycle of ``done`` and hold for the two cycles
+after it, even when the next point started eight cycles after this one.
 
 ``pqs_visibility`` sequences the projection (point request, start) and owns
 the projected-query buffer, eight entries with a write pointer and

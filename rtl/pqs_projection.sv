@@ -1,9 +1,11 @@
 // Projection of one point into one camera: the three dot products, the depth
 // reciprocal from a seed table and one Newton step, and the scaled image
 // coordinates, all on two shared 18 x 18 multipliers. Every point follows the
-// same 18-cycle schedule, stepped by a one-hot phase register. Multiplier 0
-// takes eight dot-product terms in phases 2 to 9 and multiplier 1 the rest in
-// phases 8 to 15, so a new point can start every eight cycles or later.
+// same 20-cycle schedule, stepped by a one-hot phase register, and a new point
+// can start every eight cycles or later. Multiplier 0 takes the eight
+// dot-product terms of phases 2 to 9 into a running sum, and multiplier 1 the
+// rest in phases 9 to 16. Every select and clock-gate enable comes straight
+// from a flop loaded one cycle ahead from the phase register.
 module pqs_projection (
   input  logic         clk,
   input  logic         reset_n,
@@ -19,7 +21,7 @@ module pqs_projection (
   output logic [14:0]  d0
 );
 
-  localparam int LATENCY = 18;
+  localparam int LATENCY = 20;
 
   // Seed table
   function automatic logic [255:0][15:0] reciprocal_table();
@@ -38,7 +40,7 @@ module pqs_projection (
     compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Multiplier 0 terms by operand phase: w, then v, then u
+  // Multiplier 0 terms in load order: w, then v, then u
   localparam int FIRST_ROW    [1:8] = '{2, 2, 2, 1, 1, 0, 0, 0};
   localparam int FIRST_COLUMN [1:8] = '{0, 1, 2, 0, 1, 0, 1, 2};
 
@@ -47,6 +49,21 @@ module pqs_projection (
   localparam int ROW_COUNT [6] = '{11, 8, 6, 4, 3, 2};
 
   logic [LATENCY:1]      phase_q;
+  logic [LATENCY:1]      phase_next;
+
+  logic                  first_load_q;
+  logic [2:0]            axis_select_q;
+  logic                  first_stage_enable_q;
+  logic [2:0]            offset_select_q;
+  logic                  accumulate_continue_q;
+  logic                  vertical_enable_q;
+  logic                  second_a_enable_q;
+  logic                  second_b_enable_q;
+  logic                  scaled_load_q;
+  logic                  seed_load_q;
+  logic                  second_stage_enable_q;
+  logic                  product_enable_q;
+  logic                  view_update_q;
 
   logic                  point_clock;
   logic [47:0]           point_q;
@@ -68,57 +85,68 @@ module pqs_projection (
   logic [1:0][17:0]      operand_a;
   logic [1:0][17:0]      operand_b;
   logic [1:0][35:0]      addend;
-  logic [1:0]            stage_enable;
+  logic [1:0]            stage_clock;
   logic [1:0][35:0]      sum;
   logic [1:0][35:0]      carry;
 
   logic                  product_clock;
-  logic [35:0]           product_q;
+  logic [32:0]           product_q;
 
+  logic [28:0]           accumulator_q;
+  logic [28:0]           offset_next;
+  logic [1:0][35:0]      accumulate_rows;
+  logic [28:0]           accumulate;
   logic                  depth_clock;
   logic                  vertical_clock;
   logic                  horizontal_clock;
   logic [28:0]           depth_sum_q;
   logic [28:0]           vertical_sum_q;
   logic [28:0]           horizontal_sum_q;
-  logic [28:0]           accumulate_base;
-  logic [1:0][35:0]      accumulate_rows;
-  logic [28:0]           accumulate;
 
   logic                  normalise_clock;
-  logic [27:0]           normalise_step [6];
+  logic [31:0]           normalise_source;
+  logic [1:0]            zero_sixteen;
+  logic [3:0]            zero_eight;
+  logic [7:0]            zero_four;
+  logic [15:0]           zero_two;
   logic [4:0]            leading_zeros;
+  logic [27:0]           normalised;
   logic [15:0]           mantissa_q;
   logic [4:0]            leading_zeros_q;
-  logic [15:0]           seed;
+  logic                  seed_clock;
+  logic [15:0]           seed_q;
+  logic [4:0]            scale_shift_q;
 
-  logic [15:0]           correction;
+  logic                  low_zero_q;
   logic [15:0]           reciprocal;
-  logic [4:0]            scale_shift;
+  logic [28:0]           scaled_source;
   logic [28:0]           scaled_sum;
   logic                  scaled_ok;
-  logic                  precision_clock;
-  logic [2:0]            precision_q;
-  logic [23:0]           coordinate_scaled;
+  logic [20:0]           coordinate_scaled;
   logic                  coordinate_ok;
   logic                  depth_ok;
 
-  logic                  output_depth_clock;
-  logic                  output_ok_clock;
+  logic                  late_clock;
+  logic [2:0]            precision_q;
   logic                  output_u_clock;
   logic                  output_v_clock;
-  logic                  ok_next;
   logic                  view_ok_q;
   logic [14:0]           u0_q;
   logic [14:0]           v0_q;
   logic [14:0]           d0_q;
 
   // Phase register, one bit per cycle of the schedule
+  // The six units run in lockstep, so synthesis would merge their identical
+  // phase and control flops into one set that drives all six across the
+  // block. keep holds one set in each unit.
+  assign phase_next = {phase_q[LATENCY-1:1], start};
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       phase_q <= '0;
     end else begin
-      phase_q <= {phase_q[LATENCY-1:1], start};
+      phase_q <= phase_next;
     end
   end
 
@@ -132,10 +160,52 @@ module pqs_projection (
     end
   end
 
+  // Controls, each valid in the phases named
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_load_q          <= 1'b0;
+      axis_select_q         <= '0;
+      first_stage_enable_q  <= 1'b0;
+      offset_select_q       <= '0;
+      accumulate_continue_q <= 1'b0;
+      vertical_enable_q     <= 1'b0;
+      second_a_enable_q     <= 1'b0;
+      second_b_enable_q     <= 1'b0;
+      scaled_load_q         <= 1'b0;
+      seed_load_q           <= 1'b0;
+      second_stage_enable_q <= 1'b0;
+      product_enable_q      <= 1'b0;
+      view_update_q         <= 1'b0;
+    end else begin
+      first_load_q          <= |phase_next[9:2];
+      axis_select_q[0]      <= phase_next[2] | phase_next[5] | phase_next[7];
+      axis_select_q[1]      <= phase_next[3] | phase_next[6] | phase_next[8];
+      axis_select_q[2]      <= phase_next[4] | phase_next[9];
+      first_stage_enable_q  <= |phase_next[10:3];
+      offset_select_q       <= {phase_next[3], phase_next[6], phase_next[8]};
+      accumulate_continue_q <= phase_next[5] | phase_next[6] | phase_next[8] | phase_next[10]
+                             | phase_next[11];
+      vertical_enable_q     <= phase_next[8] | phase_next[13];
+      second_a_enable_q     <= phase_next[9] | phase_next[10] | phase_next[12] | phase_next[15]
+                             | phase_next[16];
+      second_b_enable_q     <= phase_next[9] | phase_next[10] | phase_next[12] | phase_next[15];
+      scaled_load_q         <= phase_next[15] | phase_next[16];
+      seed_load_q           <= phase_next[9] | phase_next[12];
+      second_stage_enable_q <= phase_next[10] | phase_next[11] | phase_next[13] | phase_next[16]
+                             | phase_next[17];
+      product_enable_q      <= phase_next[11] | phase_next[12] | phase_next[14] | phase_next[17]
+                             | phase_next[18];
+      view_update_q         <= phase_next[15] | phase_next[16] | phase_next[18] | phase_next[19];
+    end
+  end
+
   // Point register
+  // The point is held at the input for eight cycles from start, so it is
+  // taken in phase 1 under a gate enabled from a local flop.
   pqs_clock_gate u_point_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (phase_q[1]),
     .test_enable (test_enable),
     .gated_clock (point_clock)
   );
@@ -158,19 +228,21 @@ module pqs_projection (
     end
   end
 
-  // Multiplier 0 operands: one dot-product term per phase
+  // Multiplier 0 operands: one dot-product term per phase, 2 to 9
   always_comb begin
     first_a_next = '0;
     first_b_next = '0;
-    for (int step = 1; step <= 8; step++) begin
-      first_a_next |= {18{phase_q[step]}} & coordinate[FIRST_COLUMN[step]];
-      first_b_next |= {18{phase_q[step]}} & coefficient[FIRST_ROW[step]][FIRST_COLUMN[step]];
+    for (int axis = 0; axis < 3; axis++) begin
+      first_a_next |= {18{axis_select_q[axis]}} & coordinate[axis];
+    end
+    for (int term = 1; term <= 8; term++) begin
+      first_b_next |= {18{phase_q[term+1]}} & coefficient[FIRST_ROW[term]][FIRST_COLUMN[term]];
     end
   end
 
   pqs_clock_gate u_first_operand_gate (
     .clk         (clk),
-    .enable      (|phase_q[8:1]),
+    .enable      (first_load_q),
     .test_enable (test_enable),
     .gated_clock (first_operand_clock)
   );
@@ -180,23 +252,38 @@ module pqs_projection (
     first_b_q <= first_b_next;
   end
 
-  // Multiplier 1 operands: M * T0 in phase 8, z * C[1][2] plus the partial
-  // A_v in phase 9, t * T0 in phase 11, a * R in 14 and b * R in 15
-  assign seed = RECIPROCAL_SEED[mantissa_q[14:7]];
+  // Multiplier 1 operands: M * T0 in phase 9, z * C[1][2] plus the partial
+  // A_v in 10, t * T0 in 12, a * R in 15 and b * R in 16. In phase 10 the
+  // z of the last multiplier 0 term is still in first_a_q.
+  // t = ~e[31:16] + (e[15:0] == 0) is never formed. We multiply ~e[31:16] by
+  // T0 and add T0 as the addend when e[15:0] was zero, to keep an incrementer
+  // out of the operand path.
+  assign reciprocal = product_q[30:15];
+
+  always_ff @(posedge clk) begin
+    low_zero_q <= product_q[15:0] == '0;
+  end
+
+  // a = A_u >> s in phase 15 and b = A_v >> s in phase 16
+  always_comb begin
+    scaled_source = phase_q[15] ? horizontal_sum_q : vertical_sum_q;
+    scaled_sum    = $signed(scaled_source) >>> scale_shift_q;
+    scaled_ok     = scaled_sum[28:17] == '0;
+  end
 
   always_comb begin
-    second_a_next = ({18{phase_q[7]}} & {2'd0, mantissa_q})
-                  | ({18{phase_q[8]}} & coordinate[2])
-                  | ({18{phase_q[10]}} & {2'd0, correction})
-                  | ({18{phase_q[13] | phase_q[14]}} & {1'b0, scaled_sum[16:0]});
-    second_b_next = ({18{phase_q[7] | phase_q[10]}} & {2'd0, seed})
-                  | ({18{phase_q[8]}} & coefficient[1][2])
-                  | ({18{phase_q[13]}} & {2'd0, reciprocal});
+    second_a_next = ({18{phase_q[9]}} & {2'd0, mantissa_q})
+                  | ({18{phase_q[10]}} & first_a_q)
+                  | ({18{phase_q[12]}} & {2'd0, ~product_q[31:16]})
+                  | ({18{scaled_load_q}} & {1'b0, scaled_sum[16:0]});
+    second_b_next = ({18{seed_load_q}} & {2'd0, seed_q})
+                  | ({18{phase_q[10]}} & coefficient[1][2])
+                  | ({18{phase_q[15]}} & {2'd0, reciprocal});
   end
 
   pqs_clock_gate u_second_a_gate (
     .clk         (clk),
-    .enable      (phase_q[7] | phase_q[8] | phase_q[10] | phase_q[13] | phase_q[14]),
+    .enable      (second_a_enable_q),
     .test_enable (test_enable),
     .gated_clock (second_a_clock)
   );
@@ -204,7 +291,7 @@ module pqs_projection (
   // R stays in the b operand for both scalings.
   pqs_clock_gate u_second_b_gate (
     .clk         (clk),
-    .enable      (phase_q[7] | phase_q[8] | phase_q[10] | phase_q[13]),
+    .enable      (second_b_enable_q),
     .test_enable (test_enable),
     .gated_clock (second_b_clock)
   );
@@ -217,20 +304,32 @@ module pqs_projection (
     second_b_q <= second_b_next;
   end
 
-  // Multipliers: radix-4 Booth rows and a carry-save tree in the first stage.
+  // Multipliers: radix-4 Booth rows and a carry-save tree in the first stage
   // Multiplier 0 leaves its sum and carry to the accumulate adder, and
   // multiplier 1 adds them into product_q in its second stage.
   assign operand_a = {second_a_q, first_a_q};
   assign operand_b = {second_b_q, first_b_q};
-  assign addend[0] = '0;
-  assign addend[1] = {36{phase_q[9]}} & {{7{vertical_sum_q[28]}}, vertical_sum_q};
-  assign stage_enable[0] = |phase_q[9:2];
-  assign stage_enable[1] = phase_q[8] | phase_q[9] | phase_q[11] | phase_q[14] | phase_q[15];
+  assign addend[0] = {{7{offset_next[28]}}, offset_next};
+  assign addend[1] = ({36{phase_q[11]}} & {{7{vertical_sum_q[28]}}, vertical_sum_q})
+                   | ({36{phase_q[13] && low_zero_q}} & {20'd0, seed_q});
+
+  pqs_clock_gate u_first_stage_gate (
+    .clk         (clk),
+    .enable      (first_stage_enable_q),
+    .test_enable (test_enable),
+    .gated_clock (stage_clock[0])
+  );
+
+  pqs_clock_gate u_second_stage_gate (
+    .clk         (clk),
+    .enable      (second_stage_enable_q),
+    .test_enable (test_enable),
+    .gated_clock (stage_clock[1])
+  );
 
   for (genvar unit = 0; unit < 2; unit++) begin : gen_multiplier
     logic [18:0]  multiplier_bits;
     logic [35:0]  tree [6][11];
-    logic         stage_clock;
     logic [35:0]  sum_q;
     logic [35:0]  carry_q;
 
@@ -275,14 +374,7 @@ module pqs_projection (
       end
     end
 
-    pqs_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (stage_enable[unit]),
-      .test_enable (test_enable),
-      .gated_clock (stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
+    always_ff @(posedge stage_clock[unit]) begin
       sum_q   <= tree[5][0];
       carry_q <= tree[5][1];
     end
@@ -293,45 +385,53 @@ module pqs_projection (
 
   pqs_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (phase_q[9] | phase_q[10] | phase_q[12] | phase_q[15] | phase_q[16]),
+    .enable      (product_enable_q),
     .test_enable (test_enable),
     .gated_clock (product_clock)
   );
 
+  // a * R stays below 2^33 whenever a is in range, so 33 bits of the
+  // product are enough for every use.
   always_ff @(posedge product_clock) begin
-    product_q <= sum[1] + carry[1];
+    product_q <= sum[1][32:0] + carry[1][32:0];
   end
 
-  // Dot products: w in phases 3 to 5, v in 6 and 7 (finished by multiplier 1
-  // and loaded from its product in phase 11), u in 8 to 10
+  // Dot products
+  // A row's offset enters multiplier 0 as the addend of the row's first term,
+  // so the coefficients meet the unit only at the multiplier inputs. The
+  // running sum in accumulator_q is added from the second term on, and a
+  // row's last term goes to its own register: w in phase 6, the partial v in
+  // 8 (finished by multiplier 1 and loaded from its product in phase 13) and
+  // u in 11.
   always_comb begin
-    accumulate_base = ({29{phase_q[3]}} & offset[2])
-                    | ({29{phase_q[4] | phase_q[5]}} & depth_sum_q)
-                    | ({29{phase_q[6]}} & offset[1])
-                    | ({29{phase_q[7]}} & vertical_sum_q)
-                    | ({29{phase_q[8]}} & offset[0])
-                    | ({29{phase_q[9] | phase_q[10]}} & horizontal_sum_q);
-    accumulate_rows = compress(sum[0], carry[0], 36'(accumulate_base));
+    offset_next     = ({29{offset_select_q[2]}} & offset[2])
+                    | ({29{offset_select_q[1]}} & offset[1])
+                    | ({29{offset_select_q[0]}} & offset[0]);
+    accumulate_rows = compress(sum[0], carry[0], 36'({29{accumulate_continue_q}} & accumulator_q));
     accumulate      = accumulate_rows[0][28:0] + accumulate_rows[1][28:0];
+  end
+
+  always_ff @(posedge stage_clock[0]) begin
+    accumulator_q <= accumulate;
   end
 
   pqs_clock_gate u_depth_gate (
     .clk         (clk),
-    .enable      (phase_q[3] | phase_q[4] | phase_q[5]),
+    .enable      (phase_q[6]),
     .test_enable (test_enable),
     .gated_clock (depth_clock)
   );
 
   pqs_clock_gate u_vertical_gate (
     .clk         (clk),
-    .enable      (phase_q[6] | phase_q[7] | phase_q[11]),
+    .enable      (vertical_enable_q),
     .test_enable (test_enable),
     .gated_clock (vertical_clock)
   );
 
   pqs_clock_gate u_horizontal_gate (
     .clk         (clk),
-    .enable      (phase_q[8] | phase_q[9] | phase_q[10]),
+    .enable      (phase_q[11]),
     .test_enable (test_enable),
     .gated_clock (horizontal_clock)
   );
@@ -341,70 +441,73 @@ module pqs_projection (
   end
 
   always_ff @(posedge vertical_clock) begin
-    vertical_sum_q <= phase_q[11] ? product_q[28:0] : accumulate;
+    vertical_sum_q <= phase_q[13] ? product_q[28:0] : accumulate;
   end
 
   always_ff @(posedge horizontal_clock) begin
     horizontal_sum_q <= accumulate;
   end
 
-  // Leading-one normalisation of W in phase 6
+  // Leading-one normalisation of W in phase 7
+  // The zero flags of every aligned field are formed in parallel, and each
+  // count bit picks its field by the bits above it, so the count does not
+  // wait for a shift. W = 0 gives any count, since that view is dropped.
   always_comb begin
-    normalise_step[0] = depth_sum_q[27:0];
-    leading_zeros[4]  = normalise_step[0][27:12] == '0;
-    normalise_step[1] = leading_zeros[4] ? normalise_step[0] << 16 : normalise_step[0];
-    leading_zeros[3]  = normalise_step[1][27:20] == '0;
-    normalise_step[2] = leading_zeros[3] ? normalise_step[1] << 8 : normalise_step[1];
-    leading_zeros[2]  = normalise_step[2][27:24] == '0;
-    normalise_step[3] = leading_zeros[2] ? normalise_step[2] << 4 : normalise_step[2];
-    leading_zeros[1]  = normalise_step[3][27:26] == '0;
-    normalise_step[4] = leading_zeros[1] ? normalise_step[3] << 2 : normalise_step[3];
-    leading_zeros[0]  = !normalise_step[4][27];
-    normalise_step[5] = leading_zeros[0] ? normalise_step[4] << 1 : normalise_step[4];
+    normalise_source = {depth_sum_q[27:0], 4'd0};
+    for (int field = 0; field < 16; field++) begin
+      zero_two[field] = normalise_source[2*field +: 2] == '0;
+    end
+    for (int field = 0; field < 8; field++) begin
+      zero_four[field] = normalise_source[4*field +: 4] == '0;
+    end
+    for (int field = 0; field < 4; field++) begin
+      zero_eight[field] = normalise_source[8*field +: 8] == '0;
+    end
+    for (int field = 0; field < 2; field++) begin
+      zero_sixteen[field] = normalise_source[16*field +: 16] == '0;
+    end
+    leading_zeros[4] = zero_sixteen[1];
+    leading_zeros[3] = zero_eight[{~leading_zeros[4], 1'b1}];
+    leading_zeros[2] = zero_four[{~leading_zeros[4:3], 1'b1}];
+    leading_zeros[1] = zero_two[{~leading_zeros[4:2], 1'b1}];
+    leading_zeros[0] = !normalise_source[{~leading_zeros[4:1], 1'b1}];
+    normalised       = depth_sum_q[27:0] << leading_zeros;
   end
 
   pqs_clock_gate u_normalise_gate (
     .clk         (clk),
-    .enable      (phase_q[6]),
+    .enable      (phase_q[7]),
     .test_enable (test_enable),
     .gated_clock (normalise_clock)
   );
 
   always_ff @(posedge normalise_clock) begin
-    mantissa_q      <= normalise_step[5][27:12];
+    mantissa_q      <= normalised[27:12];
     leading_zeros_q <= leading_zeros;
   end
 
-  // Newton step: t = (2^32 - e) >> 16 in phase 10, R in phase 13
-  // R takes no clamp at 65535, because (T0 * t) >> 15 is at most 65535 for
-  // every mantissa from 2^15 to 2^16 - 1 (reached at M = 2^15).
-  assign correction = ~product_q[31:16] + 16'(product_q[15:0] == '0);
-  assign reciprocal = product_q[30:15];
-
+  // Seed lookup and the scale shift in phase 8
   // With k = 27 - leading_zeros: s = max(0, k - 5) and p - 12 = min(5, k)
-  assign scale_shift = leading_zeros_q <= 5'd22 ? 5'd22 - leading_zeros_q : 5'd0;
-
-  pqs_clock_gate u_precision_gate (
+  pqs_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (phase_q[13]),
+    .enable      (phase_q[8]),
     .test_enable (test_enable),
-    .gated_clock (precision_clock)
+    .gated_clock (seed_clock)
   );
 
-  always_ff @(posedge precision_clock) begin
-    precision_q <= leading_zeros_q <= 5'd22 ? 3'd5 : 3'(5'd27 - leading_zeros_q);
+  always_ff @(posedge seed_clock) begin
+    seed_q        <= RECIPROCAL_SEED[mantissa_q[14:7]];
+    scale_shift_q <= leading_zeros_q <= 5'd22 ? 5'd22 - leading_zeros_q : 5'd0;
   end
 
-  // a = A_u >> s in phase 13 and b = A_v >> s in phase 14, both in [0, 2^17)
-  always_comb begin
-    scaled_sum = $signed(phase_q[13] ? horizontal_sum_q : vertical_sum_q) >>> scale_shift;
-    scaled_ok  = scaled_sum[28:17] == '0;
-  end
+  // Newton step: t * T0 from e in phase 12, R in phase 15
+  // R takes no clamp at 65535, because (T0 * t) >> 15 is at most 65535 for
+  // every mantissa from 2^15 to 2^16 - 1 (reached at M = 2^15).
 
-  // u0 = (a * R) >> p in phase 16 and v0 = (b * R) >> p in phase 17
+  // u0 = (a * R) >> p in phase 18 and v0 = (b * R) >> p in phase 19
   always_comb begin
-    coordinate_scaled = product_q[35:12] >> precision_q;
-    coordinate_ok     = coordinate_scaled[23:15] == '0;
+    coordinate_scaled = product_q[32:12] >> precision_q;
+    coordinate_ok     = coordinate_scaled[20:15] == '0;
   end
 
   // A_w > 0 and d0 = A_w >> 7 below 2^15
@@ -412,44 +515,41 @@ module pqs_projection (
   // well, because no volume size can make it visible.
   assign depth_ok = (depth_sum_q[28:22] == '0) && (depth_sum_q[21:0] != '0);
 
-  // Outputs, each loaded after the previous point's done
-  pqs_clock_gate u_output_depth_gate (
+  // Outputs, each loaded after the previous point's outputs were last used
+  pqs_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (phase_q[10]),
+    .enable      (phase_q[14]),
     .test_enable (test_enable),
-    .gated_clock (output_depth_clock)
-  );
-
-  pqs_clock_gate u_output_ok_gate (
-    .clk         (clk),
-    .enable      (phase_q[10] | phase_q[13] | phase_q[14] | phase_q[16] | phase_q[17]),
-    .test_enable (test_enable),
-    .gated_clock (output_ok_clock)
+    .gated_clock (late_clock)
   );
 
   pqs_clock_gate u_output_u_gate (
     .clk         (clk),
-    .enable      (phase_q[16]),
+    .enable      (phase_q[18]),
     .test_enable (test_enable),
     .gated_clock (output_u_clock)
   );
 
   pqs_clock_gate u_output_v_gate (
     .clk         (clk),
-    .enable      (phase_q[17]),
+    .enable      (phase_q[19]),
     .test_enable (test_enable),
     .gated_clock (output_v_clock)
   );
 
-  assign ok_next = phase_q[10] ? depth_ok
-                 : view_ok_q && (phase_q[13] || phase_q[14] ? scaled_ok : coordinate_ok);
-
-  always_ff @(posedge output_depth_clock) begin
-    d0_q <= depth_sum_q[21:7];
+  always_ff @(posedge late_clock) begin
+    d0_q        <= depth_sum_q[21:7];
+    precision_q <= leading_zeros_q <= 5'd22 ? 3'd5 : 3'(5'd27 - leading_zeros_q);
   end
 
-  always_ff @(posedge output_ok_clock) begin
-    view_ok_q <= ok_next;
+  // view_ok_q starts from depth_ok in phase 14, then takes the range checks
+  // of a and b in phases 15 and 16 and of u0 and v0 in 18 and 19.
+  always_ff @(posedge clk) begin
+    if (phase_q[14]) begin
+      view_ok_q <= depth_ok;
+    end else if (view_update_q) begin
+      view_ok_q <= view_ok_q && (scaled_load_q ? scaled_ok : coordinate_ok);
+    end
   end
 
   always_ff @(posedge output_u_clock) begin
