@@ -127,7 +127,9 @@ after it, even when the next point started eight cycles after this one.
 
 ``pqs_visibility`` sequences the projection (point request, start) and owns
 the projected-query buffer, eight entries with a write pointer and
-``buffer_head``. An entry is freed by ``query_release``.
+``buffer_head``. The results are written into an entry in the cycle after
+camera 0's ``done``, and its ``buffer_valid`` bit is set from the cycle after
+that. An entry is freed by ``query_release``.
 
 =================== ===== ===== ==============================================
 Port                Dir   Width Meaning

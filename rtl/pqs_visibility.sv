@@ -1,8 +1,11 @@
 // Visibility filter and the eight-entry projected-query buffer. We request a
 // point from the queue at most every eight cycles, and only while an entry is
 // free for it and for every point already in flight. A point's index is
-// written into its entry when its projection starts, and the visible mask,
-// view count and coordinates when the projection is done.
+// written into its entry when its projection starts. The volume check is
+// registered in the cycle the projection is done, and the visible mask, view
+// count and coordinates are written in the cycle after, from outputs that the
+// projections hold for that cycle, so that each entry's clock gate is enabled
+// from a flop.
 module pqs_visibility (
   input  logic             clk,
   input  logic             reset_n,
@@ -41,10 +44,12 @@ module pqs_visibility (
 
   logic [2:0]        start_pointer_q;
   logic [2:0]        write_pointer_q;
+  logic [7:0]        write_select_q;
   logic [2:0]        head_q;
   logic [7:0]        valid_q;
 
   logic [5:0]        visible;
+  logic [5:0]        visible_q;
   logic [2:0]        view_count;
   logic [278:0]      result;
   logic [7:0][296:0] entry;
@@ -74,22 +79,33 @@ module pqs_visibility (
     end
   end
 
-  // The projections take their point straight from the query SRAM output.
   assign point_request    = point_request_q;
   assign projection_start = point_valid;
   assign idle             = reserved_q == '0;
 
-  // Volume check and view count
+  // Volume check
   always_comb begin
-    view_count = '0;
     for (int camera = 0; camera < 6; camera++) begin
       visible[camera] = projection_view_ok[camera]
                      && projection_u0[camera][14:9] <= volume_size[5:0]
                      && projection_v0[camera][14:9] <= volume_size[11:6]
                      && projection_d0[camera][14:9] <= volume_size[17:12];
-      view_count += 3'(visible[camera]);
     end
-    result[5:0] = visible;
+  end
+
+  always_ff @(posedge clk) begin
+    if (projection_done[0]) begin
+      visible_q <= visible;
+    end
+  end
+
+  // View count and entry contents
+  always_comb begin
+    view_count = '0;
+    for (int camera = 0; camera < 6; camera++) begin
+      view_count += 3'(visible_q[camera]);
+    end
+    result[5:0] = visible_q;
     result[8:6] = view_count;
     for (int camera = 0; camera < 6; camera++) begin
       result[9+45*camera +: 45] = {projection_d0[camera], projection_v0[camera],
@@ -103,16 +119,19 @@ module pqs_visibility (
     if (!reset_n) begin
       start_pointer_q <= '0;
       write_pointer_q <= '0;
+      write_select_q  <= '0;
       head_q          <= '0;
       valid_q         <= '0;
     end else begin
       if (point_valid) begin
         start_pointer_q <= start_pointer_q + 3'd1;
       end
+      write_select_q <= '0;
       if (projection_done[0]) begin
-        write_pointer_q          <= write_pointer_q + 3'd1;
-        valid_q[write_pointer_q] <= 1'b1;
+        write_pointer_q                 <= write_pointer_q + 3'd1;
+        write_select_q[write_pointer_q] <= 1'b1;
       end
+      valid_q <= valid_q | write_select_q;
       if (query_release) begin
         head_q          <= head_q + 3'd1;
         valid_q[head_q] <= 1'b0;
@@ -126,16 +145,14 @@ module pqs_visibility (
   for (genvar slot = 0; slot < 8; slot++) begin : gen_entry
     logic [15:0]  index_q;
     logic [278:0] result_q;
-    logic index_write;
-    logic result_write;
-    logic result_clock;
+    logic         index_write;
+    logic         result_clock;
 
-    assign index_write  = point_valid && start_pointer_q == 3'(slot);
-    assign result_write = projection_done[0] && write_pointer_q == 3'(slot);
+    assign index_write = point_valid && start_pointer_q == 3'(slot);
 
     pqs_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (result_write),
+      .enable      (write_select_q[slot]),
       .test_enable (test_enable),
       .gated_clock (result_clock)
     );
