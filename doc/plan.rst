@@ -421,7 +421,7 @@ both are high).
 Boundary                       Signals
 ============================== ==============================================
 queue to projection            ``point_request`` (projection), ``point_valid``
-                               two cycles later with ``point_data[63:0]``
+                               three cycles later with ``point_data[63:0]``
                                (x, y, z, index from bit 0), ``point_available``
                                (lookahead behind tail)
 projection to visibility       ``projected_valid``, ``projected_index``,
