@@ -17,7 +17,7 @@ help:
 	@echo "  model            Murphi models of the paging protocol (needs rumur)"
 	@echo "  bench            every testbench run in Verilator"
 	@echo "  fourstate        Icarus four-state check after reset"
-	@echo "  signoff-function signoff: lock, design, bench and mutants"
+	@echo "  signoff-function signoff: lock, design, bench, mutants and coverage"
 	@echo "  synth floorplan place ci-flow early check-floorplan   flow stages"
 
 include model/model.mk
@@ -34,7 +34,7 @@ model-test:
 
 # Sign-off checks of the sources
 signoff-function:
-	signoff run signoff/pqs.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-function
+	signoff run signoff/pqs.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-function
 
 # CI: the sources' checks and the flow through placement run side by side
 ci-sources: model-test fourstate signoff-function

@@ -30,7 +30,7 @@ every run.
 | Testbench on the RTL | every run passes | 10 of 10 BENCH PASS | `signoff run --only lock,design,bench,mutants` at cf85817 | closed |
 | Throughput, lane cycles per sample | at most 32 | 32.0 | bench run `workload`, same run | closed |
 | Mutants | 26 of 30, 14 of 20 | passed (one control survivor, u_refill idle) | same run | closed |
-| Coverage, lines and branches | 90% | 955 of 955, 377 of 377 | `--only coverage` (doc/verification.rst) | not yet in CI |
+| Coverage, lines and branches | 90% | 955 of 955, 377 of 377 | `--only coverage` (doc/verification.rst) | in CI (make ci) |
 | Planned cells | about 52,000 | 80,261 after synthesis, 79,217 placed | `synth-l2`, `place-2` | over the estimate (runs/synth_lanes.rst) |
 | Setup at SS, 889 ps | no negative slack at sign-off; placed within 5% | WNS -229 ps, TNS -31 ns, placed, ideal clocks | `place-2` | open: projection sums |
 | Hold at SS and FF | no negative slack | -8.6 ps before any tree or repair | `place-2` | open |
