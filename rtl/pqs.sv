@@ -267,6 +267,7 @@ module pqs #(
   pqs_pager u_pager (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .test_enable         (scan_en),
     .volume_size         (volume_size),
     .invalidate          (invalidate),
     .buffer_valid        (buffer_valid),
@@ -330,6 +331,7 @@ module pqs #(
   ) u_sampler (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .test_enable         (scan_en),
     .volume_size         (volume_size),
     .buffer_valid        (buffer_valid),
     .buffer_head         (buffer_head),

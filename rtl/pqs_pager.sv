@@ -10,6 +10,7 @@
 module pqs_pager (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             test_enable,
 
   input  logic [17:0]      volume_size,
   input  logic             invalidate,
@@ -82,6 +83,9 @@ module pqs_pager (
 
   logic [5:0][44:0] entry_cameras;
   logic [5:0]       entry_views;
+  logic             walk_copy_clock;
+  logic [5:0][44:0] walk_cameras_q;
+  logic [5:0]       walk_views_q;
   logic [5:0]       later_views;
   logic             entry_available;
   logic             walk_enter;
@@ -150,7 +154,7 @@ module pqs_pager (
   logic [7:0]       lookup_hits;
   logic [7:0]       match_slots_next;
 
-  // Request queue and offer register
+  // Request queue and offer buffer
   logic [7:0][2:0]  request_slot_q;
   logic [3:0]       request_write_q;
   logic [7:0]       request_read_q;
@@ -158,10 +162,12 @@ module pqs_pager (
   logic             request_waiting;
   logic             request_pop;
   logic [2:0]       request_head;
-  logic             offer_valid_q;
-  logic [2:0]       offer_slot_q;
-  logic [31:0]      offer_page_q;
-  logic             offer_load;
+  logic [1:0]       offer_full_q;
+  logic [1:0][2:0]  offer_slot_q;
+  logic [1:0][31:0] offer_page_q;
+  logic             offer_write_q;
+  logic             offer_read_q;
+  logic             offer_valid;
 
   // Buffer walk
   // walk_ahead_q counts the entries that the walk has entered and that are
@@ -174,7 +180,7 @@ module pqs_pager (
   assign walk_enter      = !walk_started_q && entry_available;
   assign entry_views     = pager_entry[21:16];
   assign entry_cameras   = pager_entry[294:25];
-  assign later_views     = entry_views & (6'b111110 << walk_camera_q);
+  assign later_views     = walk_views_q & (6'b111110 << walk_camera_q);
 
   // The walk loads the sample stage only when the stage is sure to move on
   // in this cycle, judged from registers alone, which keeps the slot
@@ -215,6 +221,23 @@ module pqs_pager (
 
   assign head_walked = walk_ahead_q != 4'd0;
 
+  // Walked entry
+  // The entry under the walk is copied in every cycle in which no walk is
+  // under way, so the copy holds the entry from the cycle of walk_enter on.
+  // The samples then take their coordinates from the copy, which keeps the
+  // buffer read port and its select fanout out of the camera selection.
+  pqs_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (!walk_started_q),
+    .test_enable (test_enable),
+    .gated_clock (walk_copy_clock)
+  );
+
+  always_ff @(posedge walk_copy_clock) begin
+    walk_cameras_q <= entry_cameras;
+    walk_views_q   <= entry_views;
+  end
+
   // Pipeline flow
   assign match_hit     = match_hit_q;
   assign match_done    = match_valid_q && (match_hit || victim_found);
@@ -254,9 +277,9 @@ module pqs_pager (
   always_ff @(posedge clk) begin
     if (walk_emit) begin
       sample_group_q    <= {walk_camera_q, walk_level_q};
-      sample_u_q        <= entry_cameras[walk_camera_q][14:0];
-      sample_v_q        <= entry_cameras[walk_camera_q][29:15];
-      sample_d_q        <= entry_cameras[walk_camera_q][44:30];
+      sample_u_q        <= walk_cameras_q[walk_camera_q][14:0];
+      sample_v_q        <= walk_cameras_q[walk_camera_q][29:15];
+      sample_d_q        <= walk_cameras_q[walk_camera_q][44:30];
       sample_sequence_q <= walk_sequence_q;
     end
   end
@@ -375,13 +398,17 @@ module pqs_pager (
   // Request queue. It holds one entry per filling slot, so it never
   // overflows. A slot stays filling, with its tag, until long after its
   // request has left, so the queue keeps the slot and reads the page from
-  // the tag when the entry moves into the offer register. slab_request_ready
-  // arrives late, so the read pointer is one-hot and the port only enables
-  // a rotation. Both pointers carry a wrap bit.
+  // the tag when the entry moves into the offer buffer. Both pointers carry
+  // a wrap bit.
+  //
+  // slab_request_ready arrives late from the north edge, so the port drives
+  // only the offer buffer's read pointer and full bits. The buffer has two
+  // entries, and the queue moves an entry into it whenever one is empty,
+  // which keeps a request on the port in every cycle of a ready port.
   assign request_waiting = request_read_q != 8'(1 << request_write_q[2:0])
                         || request_read_wrap_q != request_write_q[3];
-  assign offer_load      = !offer_valid_q || slab_request_ready;
-  assign request_pop     = offer_load && request_waiting;
+  assign request_pop     = offer_full_q != 2'b11 && request_waiting;
+  assign offer_valid     = offer_full_q[offer_read_q];
 
   always_comb begin
     request_head = 3'd0;
@@ -395,16 +422,25 @@ module pqs_pager (
       request_write_q     <= 4'd0;
       request_read_q      <= 8'd1;
       request_read_wrap_q <= 1'b0;
-      offer_valid_q       <= 1'b0;
+      offer_full_q        <= 2'b00;
+      offer_write_q       <= 1'b0;
+      offer_read_q        <= 1'b0;
     end else begin
       if (allocate)
         request_write_q <= request_write_q + 4'd1;
       if (request_pop) begin
         request_read_q      <= {request_read_q[6:0], request_read_q[7]};
         request_read_wrap_q <= request_read_wrap_q ^ request_read_q[7];
+        offer_write_q       <= !offer_write_q;
       end
-      if (offer_load)
-        offer_valid_q <= request_waiting;
+      if (request_accepted)
+        offer_read_q <= !offer_read_q;
+      for (int entry = 0; entry < 2; entry++) begin
+        if (request_pop && offer_write_q == 1'(entry))
+          offer_full_q[entry] <= 1'b1;
+        else if (request_accepted && offer_read_q == 1'(entry))
+          offer_full_q[entry] <= 1'b0;
+      end
     end
   end
 
@@ -412,17 +448,17 @@ module pqs_pager (
     if (allocate)
       request_slot_q[request_write_q[2:0]] <= victim_index;
     if (request_pop) begin
-      offer_slot_q <= request_head;
-      offer_page_q <= slot_tag_q[request_head];
+      offer_slot_q[offer_write_q] <= request_head;
+      offer_page_q[offer_write_q] <= slot_tag_q[request_head];
     end
   end
 
-  assign slab_request_valid = offer_valid_q;
-  assign slab_request_page  = offer_page_q;
-  assign request_accepted   = offer_valid_q && slab_request_ready;
-  assign request_slot       = offer_slot_q;
+  assign slab_request_valid = offer_valid;
+  assign slab_request_page  = offer_page_q[offer_read_q];
+  assign request_accepted   = offer_valid && slab_request_ready;
+  assign request_slot       = offer_slot_q[offer_read_q];
 
   assign idle = !walk_started_q && !sample_valid_q && !pages_valid_q && !lookup_valid_q
-             && !match_valid_q && !request_waiting && !offer_valid_q && filling_slots == 8'd0;
+             && !match_valid_q && !request_waiting && offer_full_q == 2'b00 && filling_slots == 8'd0;
 
 endmodule

@@ -12,6 +12,7 @@ module pqs_sampler #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             test_enable,
 
   input  logic [17:0]      volume_size,
 
@@ -170,6 +171,9 @@ module pqs_sampler #(
 
   logic [5:0][44:0] entry_cameras;
   logic [5:0]       entry_views;
+  logic             walk_copy_clock;
+  logic [5:0][44:0] walk_cameras_q;
+  logic [5:0]       walk_views_q;
   logic [5:0]       later_views;
   logic             entry_available;
   logic             walk_enter;
@@ -294,7 +298,7 @@ module pqs_sampler #(
   assign entry_available = buffer_valid[walk_select_q] && !walk_ahead_q[3];
   assign entry_views     = sampler_entry[21:16];
   assign entry_cameras   = sampler_entry[294:25];
-  assign later_views     = entry_views & (6'b111110 << walk_camera_q);
+  assign later_views     = walk_views_q & (6'b111110 << walk_camera_q);
 
   // The walk loads the sample stage only when one of the three stages is
   // empty, which guarantees that the stage moves on in this cycle. That keeps
@@ -337,6 +341,21 @@ module pqs_sampler #(
         end
       end
     end
+  end
+
+  // Walked entry
+  // As in the pager, the entry under the walk is copied while no walk is
+  // under way, and the samples take their coordinates from the copy.
+  pqs_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (!walk_started_q),
+    .test_enable (test_enable),
+    .gated_clock (walk_copy_clock)
+  );
+
+  always_ff @(posedge walk_copy_clock) begin
+    walk_cameras_q <= entry_cameras;
+    walk_views_q   <= entry_views;
   end
 
   // Pipeline flow
@@ -382,9 +401,9 @@ module pqs_sampler #(
       sample_query_index_q <= sampler_entry[15:0];
       sample_sequence_q    <= walk_sequence_q;
       sample_group_q       <= {walk_camera_q, walk_level_q};
-      sample_u_q           <= entry_cameras[walk_camera_q][14:0];
-      sample_v_q           <= entry_cameras[walk_camera_q][29:15];
-      sample_d_q           <= entry_cameras[walk_camera_q][44:30];
+      sample_u_q           <= walk_cameras_q[walk_camera_q][14:0];
+      sample_v_q           <= walk_cameras_q[walk_camera_q][29:15];
+      sample_d_q           <= walk_cameras_q[walk_camera_q][44:30];
     end
     if (sample_move)
       pages_q <= pages_setup;
