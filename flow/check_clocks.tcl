@@ -66,7 +66,8 @@ proc tree_depth {net} {
       set driver [$iterm getInst]
       set master [[$driver getMaster] getName]
       if {[string match ICG* $master]} {
-        set depth [tree_depth [[$driver findITerm CLK] getNet]]
+        set clock_net [[$driver findITerm CLK] getNet]
+        if {$clock_net ne "NULL"} { set depth [tree_depth $clock_net] }
       } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
         foreach input [$driver getITerms] {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -119,10 +120,15 @@ dict for {name pin} $sinks {
   }
   if {[tree_depth $net] == 0} {
     incr unbuffered
-    if {$unbuffered <= 5} { fail "$name is fed from its port through no clock buffer" } else { incr failures }
+    fail "$name is fed from its port through no clock buffer"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e5} {
+    fail "$name has no usable arrival ('$arrival')"
+    continue
   }
   set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
-  dict lappend figures "$clocks $kind" [get_property $pin arrival_max_rise]
+  dict lappend figures "$clocks $kind" $arrival
 }
 
 # Figures
@@ -144,11 +150,11 @@ foreach clock {clk hclk} {
     continue
   }
   lassign [stats [concat $registers $srams]] min mean max skew
-  lassign [stats $registers] register_min register_mean register_max register_skew
+  set register_skew [lindex [stats $registers] 3]
   puts [format "%s %s: %d register and %d SRAM clock pins, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps (registers alone %.1f ps)" \
     $clock $corner [llength $registers] [llength $srams] $min $mean $max $skew $register_skew]
   if {[llength $srams]} {
-    lassign [stats $srams] sram_min sram_mean sram_max sram_skew
+    lassign [stats $srams] sram_min sram_mean sram_max
     puts [format "%s %s: SRAM clock pins from %.1f to %.1f ps" $clock $corner $sram_min $sram_max]
   }
   lappend summary [format "%s insertion %.1f/%.1f/%.1f ps skew %.1f ps" $clock $min $mean $max $skew]
