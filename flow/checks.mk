@@ -1,16 +1,13 @@
 # Our own checks of the layout and the scan chains, beside sign-off
-#
-# make check-slice CHECK_STAGE=cts    (each check reads $(FLOW_DIR)/$(CHECK_STAGE).odb)
-# make check-layout                   (slice, cells and clocks)
-# make scan-shift
-# Each check-NAME-bad target damages a copy of the input and fails if the
-# check still passes.
 
+# Every check reads $(FLOW_DIR)/$(CHECK_STAGE).odb.
 CHECK_STAGE ?= final
 CHECK_THREADS ?= 4
 CHECKS_DIR := $(or $(BUILD),build)/checks
 CHECK_OUT = $(CHECKS_DIR)/$(notdir $(FLOW_DIR))-$(CHECK_STAGE)
-CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
+# A session that runs past the time-out is killed and fails its check.
+CHECK_TIMEOUT ?= 3600
+CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS)
 
 # Runs one check script: $(1) script, $(2) log name, $(3) environment.
 # It passes only on its own PASS line, so a crash or a missing line fails.
@@ -91,7 +88,7 @@ define scan_shift_steps
 	test -s $(1)/netlist.v -a -s $(1)/chains.hex || { tail -n 5 $(1)/netlist.log; echo "scan-shift: no netlist written"; exit 1; }; \
 	$(3) \
 	chains=$$(grep -c . $(1)/chains.hex); \
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --build-jobs 4 \
+	timeout $(CHECK_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --build-jobs 4 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-split 20000 \
 	  --top-module scan_shift_tb -GChains=$$chains -Mdir $(1)/obj \
 	  $(SCAN_MODELS) $(SCAN_SRAM_MODELS) $(1)/netlist.v tb/scan/scan_shift_tb.sv > $(1)/build.log 2>&1 \
