@@ -108,6 +108,8 @@ high. Cell models are generated from the ASAP7 Liberty files by Yosys
 gates, so the generator writes those itself as a latch on the enable while
 the clock is low. The SRAMs use our models in ``tb/models``.
 
+The simulation has no delays, so it shows that every chain is connected
+and clocked as stitched. Shift timing is left to sign-off's ``shift`` mode.
 The clk chains are shifted first with hclk stopped, then the hclk chain
 with clk stopped, so a flop on the wrong clock breaks its chain. Each phase
 runs for the longest chain's length plus 256 cycles with a random bit on
