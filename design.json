@@ -74,7 +74,8 @@
       "+test=frames +seed=8",
       "+test=resets +seed=9",
       "+test=crossing +seed=10",
-      "+test=ahb +seed=11"
+      "+test=ahb +seed=11",
+      "+test=projection +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

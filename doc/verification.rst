@@ -167,20 +167,26 @@ Run              Cases             What it does                                 
                                    sampling
 ``edge``         edge              views at every bound of the volume and of the divider,      clamped corners
                                    clamped axes at every level
-``frames``       frame_0, frame_1, frame 0, then invalidate refused with ERROR while enabled,   invalidate rules
-                 frame_stale       disable, idle, frame 1 queries offered and held off
-                                   while disabled, invalidate, enable, frame 1; the
-                                   stale results must differ from frame 1's
+``frames``       frame_0, frame_1, frame 0, then invalidate refused with ERROR while         invalidate rules
+                 frame_stale       enabled, disable, idle, frame 1 queries offered and
+                                   held off while disabled, invalidate, enable, frame 1;
+                                   the stale results must differ from frame 1's
 ``resets``       reset             each reset alone and both together in mid-traffic,          R5, R6, R10,
                                    an access in the first cycle after each (below)             reset rules
 ``crossing``     unseen            a reset of each side in each cycle of a configuration       R5, R11
                                    access (below), then a stream
 ``ahb``          config            every register and every ERROR case (below), and a          register map
                                    stream drained with the block disabled but busy
+``projection``   projection_0,     every range, depth and volume check of the projection       range checks,
+                 projection_1,     failing alone in all six cameras, W at every                leading-one count,
+                 projection_2      leading-one position, and a refill held halfway (below)     ``STATUS.idle``
 ================ ================= ========================================================= ===================
 
 Runs ``unseen``, ``wrap``, ``evict`` and ``edge`` use moderate random
-backpressure, so every stream run also exercises stalls on every port.
+backpressure, so every stream run also exercises stalls on every port. Run
+``projection`` keeps backpressure light (5% query gaps, result and request
+ready 95%, 5% refill gaps, refill latency up to 2 cycles), because its time
+goes into refills.
 
 Resets
 ~~~~~~
@@ -267,6 +273,52 @@ reference model's ``readback.hex``. It then checks:
 After each group every register is read back and compared with the values
 the bench has written.
 
+Projection
+~~~~~~~~~~
+
+Run ``projection`` goes through three cases. In each case all six cameras
+share one matrix, so a check reaches every projection unit in the same
+query, and a fault in any one unit changes a result or a request. Between
+cases the block is disabled, drained and invalidated, because each case's
+page lookups start from empty slots. The volume is 2,016 voxels on every
+axis (sizes of 62 in ``VOLUME``), so u0, v0 and d0 meet the volume at
+32,256, below the 15-bit limit at 32,768.
+
+================ ============================================ ==========================================
+Case             Rows                                         Used for
+================ ============================================ ==========================================
+projection_0     A_u = 2047 (x + y + 128) + z,                a and u0 at W from 1 to 20,000, and
+                 A_v = W = x - y                              W = 2^k for k from 0 to 14
+projection_1     projection_0 with the u and v rows swapped   b and v0
+projection_2     W = 2047 (x + y + 128) + z,                  W = 2^k for k from 15 to 27, d0 at the
+                 A_u = 2047 (x - y), A_v = A_u + z            volume, a and b below zero at large W
+================ ============================================ ==========================================
+
+Most points are dropped by every camera, each by one check alone: a at -1,
+at -2^17 and at 2^17, u0 at the volume and at 2^15, a with a single bit from
+18 to 27 set, u0 just past 2^16 to 2^20, and W at zero and below. The other
+values of such a point lie inside the volume, and where the range allows,
+the failing value is a multiple of 2^17 (a) or 2^15 (u0). A unit that
+skipped that one check would then sample the view somewhere inside the
+volume. For example at W = 24, A_u = 2^17 gives a = 2^17, and a unit that
+kept only the low 17 bits of a would sample the view at u0 = 0.
+
+The visible points are W = 2^k, whose only set bit is the leading one, and
+the neighbours just inside the checks: a = 0, u0 = 2^14, u0 = 32,255 and
+d0 = 32,255. All six cameras sample a visible point, so each costs about 24
+page refills, and 26 of the 177 queries are visible.
+
+When the last query of projection_2 has been taken, the slab source stops
+at beat 32 of a page, while every request is still taken. Once no request
+has been offered for 400 cycles, ``STATUS.idle`` must read 0, also after
+``CTRL.enable`` is cleared, and a ``VOLUME`` write must get ERROR. The
+source then finishes the page and the case drains.
+
+The self-test of the reference model checks that the cases keep these
+properties: one matrix for every camera, each check failing alone with the
+wrapped values inside the volume, visible views at every leading-one
+position from 0 to 21, and W = 2^k for every k from 0 to 27.
+
 Throughput figure
 -----------------
 
@@ -291,16 +343,20 @@ at most 32.
 Results
 -------
 
-On the RTL of the commit that last changed this section, ``signoff run
-signoff/pqs.toml --only bench,coverage`` passes all ten runs in 13.7 s of
-simulation, with ``lane_cycles_per_sample`` at 32.000 (LANES = 2), and the
-runs together reach 955 of 955 RTL lines and 377 of 377 branches. ``--only
-mutants`` caught 30 of 30 drawn mutants and 20 of 20 in control logic.
-``make bench`` passes the same ten runs, and each run also passes with six
-other seeds (21 to 26). On the synthesized netlist (``build/flow/synth.v``),
-``--only gatesim`` passes every run from three random start states and from
-all ones. The final netlist did not exist yet, so that half of the check
-has not run.
+On the RTL of commit 3b56ffb, ``signoff run signoff/pqs.toml --only
+lock,design,bench,mutants,coverage`` passes all eleven runs in 11.8 s of
+simulation, of which run ``projection`` takes 3.5 s, with
+``lane_cycles_per_sample`` at 32.000 (LANES = 2). The runs together reach
+1,079 of 1,079 RTL lines and 381 of 381 branches. The mutant draw of the
+default seed caught 29 of 30 mutants, with two more proved equivalent and
+one set aside, and 20 of 20 in control logic. The survivor is a stuck input
+of the top zero flag of the normalization, which changes the count only for
+W from 2^25 to 2^26 (see What is not covered). ``make bench`` passes the same
+eleven runs, and each run also passes with six other seeds (21 to 26). The
+gate-level check (``--only gatesim``) has not run since run ``projection``
+was added. Before that it passed every run on the synthesized netlist from
+three random start states and from all ones. The final netlist does not
+exist yet.
 
 Running
 -------
@@ -359,3 +415,17 @@ What is not covered
   are covered by the four-state simulation.
 - The failure of pipeline variant 2 of the paging model needs LANES = 8,
   which the bench cannot select.
+- The leading-one count of W above bit 21 cannot be seen at the ports. A
+  view with W of 2^22 or more has d0 of at least 2^15 and is dropped
+  whatever count the normalization gives, so a fault that only changes the
+  count there passes every run. The cases still take W = 2^k up to 2^27,
+  which checks the depth check itself.
+- The refill's own term of ``STATUS.idle`` is not seen alone. A refill is
+  outstanding only while its slot is filling, and the pager keeps idle low
+  for as long as any slot fills. Only a refill beat with no request
+  outstanding could show the term, and the interface specification leaves
+  the effect of such a beat undefined. Run ``projection`` checks that idle
+  stays low while a refill is held halfway, whichever unit keeps it low.
+- Run ``projection`` takes the volume check to its bound in every camera,
+  but only with ``VOLUME`` sizes of 62. Other sizes reach the bound in
+  cameras 1 and 2 alone (run ``edge``).

@@ -529,6 +529,175 @@ def edge_case():
     return [Case("edge", writes, queries)]
 
 
+# Projection checks
+#
+# All six cameras share one matrix, so every range check, depth check and
+# leading-one position reaches each projection unit at once, and a fault in
+# any one unit changes a result or a request. Three rigs share the work:
+#   range rig    A_u = 2047 (x + y + 128) + z and A_v = W = x - y, so A_u is
+#                set exactly while W stays below 2^16
+#   swapped rig  the range rig with its u and v rows exchanged, for b and v0
+#   depth rig    W = 2047 (x + y + 128) + z, A_u = 2047 (x - y) and
+#                A_v = A_u + z, for W from 2^15 to 2^27
+# A visible point costs the refill of about 24 pages, so most points are
+# ones that every camera drops.
+#
+# The volume is 2016 voxels on every axis, so u0, v0 and d0 meet the volume
+# at 32256, below the 15-bit limit at 32768. A view dropped by one range
+# check is placed so that its other values lie inside the volume and, where
+# it can be, so that the dropped value wraps to a small number in 17 or 15
+# bits. A unit that skipped the check would then pass the view on.
+PROJECTION_VOLUME = (62, 62, 62)
+VOLUME_BOUND = 16 * 4 * 63 * 8
+WIDE_ROW = (2047, 2047, 1, 2047)
+DIFFERENCE_ROW = (1, -1, 0, 0)
+SPREAD_ROW = (2047, -2047, 0, 0)
+SPREAD_FINE_ROW = (2047, -2047, 1, 0)
+
+
+def shared_rig(rows):
+    return [[list(row) for row in rows] for _ in range(model.CAMERAS)]
+
+
+def wide_point(wide, difference, z_range=(-32768, 32767), slack=0):
+    """(x, y, z) with 2047 (x + y + 128) + z = wide and x - y = difference, or None.
+
+    x + y and x - y have the same parity, so difference may move by up to
+    slack, nearest first.
+    """
+    low = -((z_range[1] - wide) // 2047)
+    high = (wide - z_range[0]) // 2047
+    for moved in sorted(range(difference - slack, difference + slack + 1), key=lambda value: abs(value - difference)):
+        for multiple in sorted(range(low, high + 1), key=lambda value: abs(wide - 2047 * value)):
+            total = multiple - 128
+            if (total - moved) % 2:
+                continue
+            point = ((total + moved) // 2, (total - moved) // 2, wide - 2047 * multiple)
+            if all(-32768 <= value <= 32767 for value in point):
+                return point
+    return None
+
+
+def scale_shift(w):
+    return max(0, w.bit_length() - 6)
+
+
+def first_scaled(w, target):
+    """Smallest a >= 0 whose (a * R) >> p reaches target at depth sum w, or None past 2^17."""
+    k, r = model.reciprocal(w)
+    precision = 12 + k - scale_shift(w)
+    a = -((-target << precision) // r)
+    return a if a < 1 << 17 else None
+
+
+# Range rig depths, W = 1 to 20000 (k = 0 to 14). The neighbours inside
+# the checks are visible points of the sweep over W = 2^k.
+RANGE_DEPTHS = (1, 5, 24, 48, 200, 1500, 12000, 20000)
+INSIDE_DEPTHS = {0: 16, 1 << 14: 128, VOLUME_BOUND: 1024}
+
+
+def range_targets(w):
+    """A_u just outside both ends of the range of a and around the bounds of u0."""
+    shift = scale_shift(w)
+    targets = [-1, -(1 << 17) << shift, ((1 << 17) << shift) - 1, (1 << 17) << shift]
+    for bound in (VOLUME_BOUND, 1 << 15):
+        a = first_scaled(w, bound)
+        if a is not None:
+            targets.append(a << shift)
+    return targets
+
+
+def inside_target(bound, w):
+    """A_u that puts u0 at the bound (0, 2^14) or one step below it (the volume)."""
+    if bound == 0:
+        return 0
+    return (first_scaled(w, bound) - (bound == VOLUME_BOUND)) << scale_shift(w)
+
+
+def range_points(sweep):
+    """Points for the range and swapped rigs, where W = x - y."""
+    points = []
+    for w in RANGE_DEPTHS:
+        for target in range_targets(w):
+            point = wide_point(target, w)
+            if point is not None:
+                points.append(point)
+
+    # a with one bit from 18 to 27 set, at shift 0
+    for bit in range(18, 28):
+        points.append(wide_point(1 << bit, 8))
+
+    # u0 at or just past 2^16 to 2^20 at W = 1, where p = 12
+    for bit in range(16, 21):
+        points.append(wide_point(first_scaled(1, 1 << bit), 1))
+
+    # behind the camera
+    for w in (0, -1, -20000):
+        points.append(wide_point(100, w))
+
+    # a = 0 and u0 at 2^14 and at the last voxel of the volume
+    for bound, w in INSIDE_DEPTHS.items():
+        points.append(wide_point(inside_target(bound, w), w))
+
+    # the rest of W = 2^k for k = 0 to 14, with u0 near 10 voxels and v0 near 1
+    if sweep:
+        points += [wide_point(10 << k, 1 << k) for k in range(15) if 1 << k not in INSIDE_DEPTHS.values()]
+    return points
+
+
+def depth_points():
+    """Points for the depth rig: W from 2^15 to 2^27, the depth bounds and the signs at large W."""
+    points = []
+
+    def add(w, spread, z_range=(0, 2046), slack=1):
+        # Near W = 2047 * 2^16 the sum x + y leaves little room, so x - y is halved until it fits.
+        point = wide_point(w, spread, z_range, slack)
+        while point is None and abs(spread) > 1:
+            spread //= 2
+            point = wide_point(w, spread, z_range, slack)
+        assert point is not None, (w, spread, z_range)
+        points.append(point)
+
+    # the leading one at every position from 15 to 27, with u0 and v0 near 10 voxels
+    for k in range(15, 28):
+        add(1 << k, (10 << k) // 2047)
+
+    # a and b at -1, each with the other at 0, at three depths
+    for k in (16, 18, 21):
+        w = 3 << k >> 1
+        add(w, -1, (2047, 4094))
+        add(w, 0, (-4094, -1), slack=0)
+
+    # d0 on both sides of the volume and of 2^15
+    for w in (VOLUME_BOUND * 128 - 1, VOLUME_BOUND * 128, (1 << 22) - 1, 1 << 22):
+        add(w, 5000)
+
+    # zero and negative depth sums
+    for w in (0, -1, -2048, -(1 << 26) - 5):
+        add(w, 5000, (-2047, 2046))
+    return points
+
+
+def projection_cases():
+    stream = Stream(1010)
+    phases = (
+        ((WIDE_ROW, DIFFERENCE_ROW, DIFFERENCE_ROW), range_points(True)),
+        ((DIFFERENCE_ROW, WIDE_ROW, DIFFERENCE_ROW), range_points(False)),
+        ((SPREAD_ROW, SPREAD_FINE_ROW, WIDE_ROW), depth_points()),
+    )
+    cases = []
+    for number, (rows, points) in enumerate(phases):
+        writes = configuration_writes(PROJECTION_VOLUME, shared_rig(rows))
+        unique = []
+        for point in points:
+            assert point is not None
+            if point not in unique:
+                unique.append(point)
+        queries = z_sorted(make_queries(unique, full_weights, stream, first_index=0xA000 + 0x1000 * number))
+        cases.append(Case(f"projection_{number}", writes, queries))
+    return cases
+
+
 def frame_cases():
     """Sixteen queries on four pages, run on frame 0 and then on frame 1."""
     stream = Stream(707)
@@ -577,6 +746,7 @@ BUILDERS = {
     "evict": evict_case,
     "edge": edge_case,
     "frame": frame_cases,
+    "projection": projection_cases,
     "reset": reset_case,
     "config": config_case,
 }

@@ -198,6 +198,49 @@ def test_case_contents():
     check("edge clamps every axis at every level", clamped, {(axis, level) for axis in range(3) for level in range(4)})
 
 
+def projection_checks(config, query):
+    """Camera 0's failed checks of one query, with a and b wrapped to 17 bits as a unit that skipped them would."""
+    view = model.project(config.matrix(0), query.x, query.y, query.z)
+    failed = set()
+    if view.a_w <= 0:
+        return {"behind"}, view, None
+    limit = [16 * voxels for voxels in config.level_size(0)]
+    precision = 12 + view.k - view.shift
+    u0 = (view.a % (1 << 17) * view.r) >> precision
+    v0 = (view.b % (1 << 17) * view.r) >> precision
+    failed |= {name for name, bad in (("a below", view.a < 0), ("a above", view.a >= 1 << 17),
+                                       ("b below", view.b < 0), ("b above", view.b >= 1 << 17)) if bad}
+    if not failed:
+        failed |= {name for name, bad in (("u0 above", u0 >= 1 << 15), ("v0 above", v0 >= 1 << 15)) if bad}
+    if view.d0 >= limit[2]:
+        failed.add("d0 volume")
+    wrapped_inside = u0 % (1 << 15) < limit[0] and v0 % (1 << 15) < limit[1] and view.d0 % (1 << 15) < limit[2]
+    return failed, view, wrapped_inside
+
+
+def test_projection_cases():
+    """Every range check fails alone with the rest inside the volume, and W takes every leading-one position."""
+    alone = set()
+    visible_positions = set()
+    powers = set()
+    for name in ("projection_0", "projection_1", "projection_2"):
+        config, plans, _ = plans_of(name)
+        matrices = [config.matrix(camera) for camera in range(model.CAMERAS)]
+        check(f"{name} one matrix for every camera", all(matrix == matrices[0] for matrix in matrices), True)
+        for plan in plans:
+            failed, view, wrapped_inside = projection_checks(config, plan.query)
+            if len(failed) == 1 and wrapped_inside and "behind" not in failed:
+                alone |= failed
+            if plan.views[0].visible:
+                visible_positions.add(plan.views[0].k)
+            if view.a_w > 0 and view.a_w & (view.a_w - 1) == 0:
+                powers.add(view.k)
+    check("projection checks failed alone", sorted(alone),
+          sorted(["a below", "a above", "b below", "b above", "u0 above", "v0 above", "d0 volume"]))
+    check("projection leading ones of visible views", sorted(visible_positions), list(range(22)))
+    check("projection W = 2^k", sorted(powers), list(range(28)))
+
+
 def simulate_paging(plans, stream, pace):
     """One legal run of the paging rules, written out slot by slot; returns hit or miss per lookup.
 
@@ -291,7 +334,7 @@ arguments = parser.parse_args()
 
 tests = [test_depth_example, test_reciprocal_table, test_reciprocal, test_projection, test_lerp, test_clamp,
          test_saturation, test_feature, test_beats, test_victims, test_registers, test_case_contents,
-         test_paging_labels]
+         test_projection_cases, test_paging_labels]
 if not arguments.quick:
     tests.append(test_generator)
 for test in tests:
