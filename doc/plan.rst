@@ -452,7 +452,17 @@ The die is a 5:4 rectangle at 53% starting utilization, counting standard
 cells after scan insertion and macros over the core. The plan's estimate was
 7,400 um2 of cells and 6,670 um2 of macros (ten fakerams: nine 256 x 64 at
 16.72 x 42.0 um and one 256 x 32 at 8.36 x 42.0 um), which gives a core of
-about 182 x 146 um. The outline is fixed at RTL freeze from the measured area.
+about 182 x 146 um.
+
+The RTL is frozen from commit 3b56ffb on, and with it the outline. The
+synthesized netlist of that RTL has 11,555 um2 of standard cells once every
+flop is the scan flop that replaces it, and the ten fakerams take 6,671 um2.
+At 53% that asks for a core of 34,389 um2. Core sides are whole multiples of
+1.35 by 1.08 um, which keeps 5:4 exactly on the site and row grid, so the
+core is 207.90 x 166.32 um (34,578 um2, 52.7% starting utilization). With
+margins of 2.70 um at the sides and 2.16 um at top and bottom, the die is
+213.30 x 170.64 um, 5:4 as well. A later RTL change needs a reason from a
+report, a review or a failing test, and keeps this outline.
 
 The eight slab banks form a 2 x 4 block centred on the north edge, about 95 x
 85 um. Each row holds two mirrored pairs whose pin edges face one of two

@@ -38,6 +38,11 @@ foreach {name width height} [list core [um [$core dx]] [um [$core dy]] die $die_
     fail outline [format "%s is %.2f x %.2f um, not 5:4" $name $width $height]
   }
 }
+# The outline is frozen with the RTL (3b56ffb).
+set frozen_die {213.30 170.64}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+  fail outline [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" $die_width $die_height {*}$frozen_die]
+}
 if {abs($target_utilization - 0.53) > 1e-9} {
   fail utilization "the flow targets $target_utilization, not 0.53"
 }
