@@ -69,9 +69,10 @@ Clock tree
 
 ``check-clocks`` runs one OpenROAD session a corner (SS, then FF) with the
 functional SDC and propagated clocks. A routed database is extracted with
-the platform's OpenRCX rules. Without routing, the check routes globally
-and estimates parasitics from the guides, and keeps that routed copy in its
-folder for the second corner. The log says which was used.
+the platform's OpenRCX rules. A database with global-route guides (the
+``global_route`` stage) is estimated from them. Before that, the check
+routes globally itself, which takes a few minutes, and keeps that routed
+copy in its folder for the second corner. The log says which was used.
 
 For each clock the sinks are the clock pins of every register and SRAM that
 the timer reaches from that clock. The figures are the late arrivals of the

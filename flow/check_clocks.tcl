@@ -27,8 +27,11 @@ set_propagated_clock [all_clocks]
 # A routed database is extracted with the platform's rules. Without routing
 # the nets get a global route and are estimated from its guides.
 set routed 0
+set guided 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+  if {!$guided && [llength [$net getGuides]]} { set guided 1 }
 }
 if {$routed} {
   set rules $platform_dir/rcx_patterns.rules
@@ -42,12 +45,18 @@ if {$routed} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
-  if {!$from_copy} {
-    global_route -allow_congestion
-    if {!$damaged} { write_db $routed_copy }
+  if {$from_copy} {
+    set parasitics "estimated from our own global route of $stage ([file tail $routed_copy])"
+  } elseif {$guided} {
+    set parasitics "estimated from the global route stored in $stage"
+  } else {
+    if {!$from_copy} {
+      global_route -allow_congestion
+      if {!$damaged} { write_db $routed_copy }
+    }
+    set parasitics "estimated from a global route of our own ($stage has no routing)"
   }
   estimate_parasitics -global_routing
-  set parasitics "estimated from a global route ($stage has no routing)"
 }
 puts "parasitics: $parasitics"
 
