@@ -19,11 +19,15 @@ help:
 	@echo "  fourstate        Icarus four-state check after reset"
 	@echo "  signoff-function signoff: lock, design, bench, mutants and coverage"
 	@echo "  synth floorplan place ci-flow early check-floorplan   flow stages"
+	@echo "  cts global-route route finish gds                     flow stages after placement"
+	@echo "  check-layout scan-shift                               our own layout and scan checks"
+	@echo "  signoff          the flow to GDS, the whole sign-off and our own checks (hours)"
 
 include model/model.mk
 include tb/bench.mk
 include tb/fourstate.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # Reference model
 vectors:
@@ -46,4 +50,19 @@ ci-physical: ci-flow early check-floorplan
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target PLACE_VARIANT=ci ci-sources ci-physical
 
-.PHONY: help vectors model-test signoff-function ci-sources ci-physical ci
+# Whole sign-off: the design from synthesis to GDS, the sign-off command on
+# it and our own checks. Every part runs even after one fails, and the
+# target fails unless sign-off gives SIGNOFF PASS and every check passes.
+SIGNOFF_OUT ?= $(BUILD)/signoff/pqs
+
+signoff:
+	@$(MAKE) --no-print-directory gds
+	@status=0; \
+	signoff run signoff/pqs.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "signoff: not signed off"; status=1; }; \
+	for check in fourstate scan-shift check-slice check-cells check-clocks; do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: help vectors model-test signoff-function ci-sources ci-physical ci signoff

@@ -4,6 +4,8 @@
 # passes and without electrical repair, in a folder of its own, so that CI
 # fits beside the function checks. CI sets CI=true.
 PLACE_VARIANT ?= $(if $(filter true,$(CI)),ci,full)
+# Timing repair at global route: full, or quick (slew and capacitance only)
+ROUTE_REPAIR ?= full
 FLOW_DIR ?= $(or $(BUILD),build)/$(if $(filter ci,$(PLACE_VARIANT)),flow-ci,flow)
 FLOW_THREADS := 8
 LANES ?= 2
@@ -24,7 +26,7 @@ ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pqs/base
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-export FLOW_DIR PLACE_VARIANT PLATFORM_DIR LANES SCAN_CHAINS
+export FLOW_DIR PLACE_VARIANT ROUTE_REPAIR PLATFORM_DIR LANES SCAN_CHAINS
 export FLOW_SDC ?= constraints/pqs_func.sdc
 
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
@@ -46,11 +48,13 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
-  check-floorplan-bad FORCE
+  check-floorplan-bad cts route finish gds gds-bad FORCE
 
 # Synthesis
+# The hash takes the RTL list from design.json, not the file, so a change to
+# the bench runs does not synthesize again.
 $(FLOW_DIR)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL_FILES) flow/config.mk $(wildcard design.json),$(LANES) $(SCAN_CHAINS) $(SYNTH_DONT_USE))
+	$(call hash_inputs,$(RTL_FILES) flow/config.mk,$(LANES) $(SCAN_CHAINS) $(SYNTH_DONT_USE) $(RTL_FILES))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in design.json or rtl/"; exit 1; }
@@ -135,12 +139,12 @@ place-report: $(FLOW_DIR)/reports/place_report.txt
 
 place: $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/place_report.txt
 
-# Global route of the placed design, for congestion and the track use over
-# the bank block
-$(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/detail_place.hash FORCE
-	$(call hash_inputs,$< flow/global_route.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+# Global route after the clock tree, with timing repair on its parasitics;
+# the report gives congestion and the track use over the bank block
+$(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/cts.hash FORCE
+	$(call hash_inputs,$< flow/global_route.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(ROUTE_REPAIR))
 
-$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.hash $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.hash $(FLOW_DIR)/cts.odb
 	$(call openroad_stage,global_route)
 
 $(FLOW_DIR)/reports/global_route.txt: $(FLOW_DIR)/global_route.odb flow/route_report.tcl
@@ -149,15 +153,87 @@ $(FLOW_DIR)/reports/global_route.txt: $(FLOW_DIR)/global_route.odb flow/route_re
 
 global-route: $(FLOW_DIR)/reports/global_route.txt
 
-# Picture of the placed design for the documents
+# Clock trees for clk and hclk, SRAM clocks on the register tree, timing
+# repair at SS and FF
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/detail_place.hash FORCE
+	$(call hash_inputs,$< flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash $(FLOW_DIR)/detail_place.odb
+	$(call openroad_stage,cts)
+
+cts: $(FLOW_DIR)/cts.odb
+
+# Detailed route
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/global_route.hash FORCE
+	$(call hash_inputs,$< flow/route.tcl $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash $(FLOW_DIR)/global_route.odb
+	$(call openroad_stage,route)
+
+route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/global_route.txt
+
+# Filler cells and the final database, then extraction and timing at both
+# corners
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/route.hash FORCE
+	$(call hash_inputs,$< flow/finish.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash $(FLOW_DIR)/route.odb
+	$(call openroad_stage,finish)
+
+finish: $(FLOW_DIR)/final.odb
+
+# GDS, with the platform's cell layouts merged in by ORFS's def2stream. The
+# fakerams ship no layout, so their cells stay empty, as in ORFS.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram.*
+PYTHON_EXE ?= python3
+
+GDS_STREAM = GDS_ALLOW_EMPTY='$(GDS_EMPTY)' FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py \
+  --def $(FLOW_DIR)/final.def --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lefs "$(GDS_LEFS)" --cells "$(GDS_CELLS)" --top pqs
+
+$(FLOW_DIR)/gds.hash: $(FLOW_DIR)/final.hash FORCE
+	$(call hash_inputs,$< flow/gds.py,$(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.hash $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(GDS_STREAM) --layers $(FLOW_DIR)/final.lyt --out $(FLOW_DIR)/final.partial.gds > $(FLOW_DIR)/logs/gds.log 2>&1; \
+	status=$$?; echo "gds: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E "^gds:" $(FLOW_DIR)/logs/gds.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_DIR)/logs/gds.log; exit $$status; fi
+	@mv $(FLOW_DIR)/final.partial.gds $@
+
+gds: $(FLOW_DIR)/final.gds
+
+# The same stream with the layer file's LEF paths counted from another folder
+# must fail on the vias that it loses
+gds-bad: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@if $(GDS_STREAM) --layers $(FLOW_DIR)/logs/gds_bad.lyt --layers-from $(FLOW_DIR)/logs \
+	  --out $(FLOW_DIR)/logs/gds_bad.gds > $(FLOW_DIR)/logs/gds_bad.log 2>&1; then \
+	  echo "gds-bad: the stream without its vias passed"; exit 1; fi
+	@grep -E "^gds:" $(FLOW_DIR)/logs/gds_bad.log
+	@grep -q "^gds: FAIL vias" $(FLOW_DIR)/logs/gds_bad.log || { echo "gds-bad: no via failure"; exit 1; }
+	@rm -f $(FLOW_DIR)/logs/gds_bad.gds
+	@echo "gds-bad: the lost vias were caught"
+
+# Pictures for the documents, reduced to 64 colors (ImageMagick)
 PICTURE ?= doc/images/placed.png
 
-picture: $(FLOW_DIR)/detail_place.odb
+PICTURE_STAGE ?= detail_place
+PICTURE_KIND ?= placement
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	@mkdir -p $(dir $(PICTURE)) $(FLOW_DIR)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE_FILE=$(abspath $(PICTURE)) \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_KIND=$(PICTURE_KIND) PICTURE_FILE=$(abspath $(PICTURE)) \
 	  $(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@test -s $(PICTURE) || { echo "picture: no image written"; exit 1; }
+	convert $(PICTURE) -colors 64 -strip PNG8:$(PICTURE)
 
 # CI: through global placement and stitching, then the checks that stop a
 # landing. Every STA warning about a name that matches nothing fails it.
