@@ -7,3 +7,5 @@ ci-1,a2618f1,detailed placement (CI variant),2,80225,,,,,,,runs/ci_flow.rst
 place-1b,dd68e1f,detailed placement and global route,2,79580,-278.4,-12027.7,-5.6,0,,17959,runs/place_2.rst
 place-2,186aa1d,detailed placement and global route,2,79217,-229.0,-31087.7,-8.6,0,,18025,runs/place_2.rst
 place-3,53aff28,detailed placement,2,77374,-33.9,-840.1,-8.6,,,18006,runs/place_3.rst
+place-4,3b56ffb,detailed placement,2,78360,-81.7,-1048.5,-5.6,,,18211,runs/route_1.rst
+route-1,3b56ffb,GDS and whole sign-off,2,97067,-137.3,-8697.0,-93.9,0,4,19978,runs/route_1.rst

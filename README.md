@@ -7,41 +7,60 @@ four grid levels from slab pages held in eight SRAM banks, and the weighted
 samples are summed into 32 INT16 channels. A 512-bit bus crosses the block
 west to east in two flop stages. Configuration is AHB-Lite on its own clock.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-Placement density of run `place-1` (commit 9da6403), with the bank block
-along the north edge, the two lane columns in green under it and the
-through-bus stages in yellow along the west and east edges.
+Routed signal wires of run `route-1` (RTL of commit 3b56ffb, flow of
+b46208c), M2 to M7, with the bank block along the north edge and the query
+and weight SRAMs in the south-west corner. The supply mesh on M8 and M9 is
+hidden.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the unit boundaries in doc/units.rst, the test plan in
-doc/verification.rst and the review table in doc/design_review.rst.
+doc/verification.rst, the review table in doc/design_review.rst and our
+own layout and scan checks in doc/checks.rst.
 
 ## Status
 
-Nothing is signed off: no clock tree, routing, GDS or whole `signoff run`
-exists yet. The RTL and its testbench are complete at full size, and the
-design has been placed. The figures below come from commit 186aa1d (the
-placement `place-2`) and the runs named beside them; runs/runs.csv lists
-every run.
+Nothing is signed off. The design has been taken once through every stage
+to GDS (`route-1`), and the whole `signoff run` on it gave SIGNOFF FAIL
+with 22 checks passing and six failing: slack, clocks, electrical, ir, drc
+and routing. Each failing item stands in signoff/pending with its figure
+and cause, so a run with that list gives SIGNOFF OPEN. Most of the timing
+misses come from the clock tree, whose gated branches spread clk over
+189 ps at SS (runs/route_1.rst).
+
+The RTL is frozen from commit 3b56ffb on, and with it the outline: die
+213.30 x 170.64 um, core 207.90 x 166.32 um (5:4 at 52.7% starting
+utilization, from the measured cell and macro area; doc/plan.rst,
+Floorplan). The figures below come from the RTL of 3b56ffb with the flow of
+b46208c; runs/runs.csv lists every run and runs/signoff.csv holds the
+recorded sign-off figures.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on the RTL | every run passes | 10 of 10 BENCH PASS | `signoff run --only lock,design,bench,mutants` at cf85817 | closed |
-| Throughput, lane cycles per sample | at most 32 | 32.0 | bench run `workload`, same run | closed |
-| Mutants | 26 of 30, 14 of 20 | passed (one control survivor, u_refill idle) | same run | closed |
-| Coverage, lines and branches | 90% | 955 of 955, 377 of 377 | `--only coverage` (doc/verification.rst) | in CI (make ci) |
-| Planned cells | about 52,000 | 80,261 after synthesis, 79,217 placed | `synth-l2`, `place-2` | over the estimate (runs/synth_lanes.rst) |
-| Setup at SS, 889 ps | no negative slack at sign-off; placed within 5% | WNS -229 ps, TNS -31 ns, placed, ideal clocks | `place-2` | open: projection sums |
-| Hold at SS and FF | no negative slack | -8.6 ps before any tree or repair | `place-2` | open |
-| Outline | 5:4, 53% starting utilization | die 210.6 x 168.5 um, 52.8% | `place-1` | not frozen |
-| SLVT share | at most 28% of cells | 7.4% | `place-1` | closed at placement |
-| Global route on M2 to M7 | no overflow | no overflow | `place-1b` | closed at placement |
-| Static IR drop, DRC, LVS, antenna | 2% per rail, clean | not run | | open |
+| Testbench on the RTL and both netlists | every run passes | 11 of 11 on the RTL; gatesim 22 of 22 | `route-1` sign-off | closed |
+| Throughput, lane cycles per sample | at most 32 | 32.0 | bench run `workload` | closed |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `route-1` sign-off | closed (two survivors no test can show, listed) |
+| Coverage, lines and branches | 90% | 1,079 of 1,079, 381 of 381 | `route-1` sign-off, and in CI | closed |
+| Equivalence and RTL match | proved | equiv and rtl pass | `route-1` sign-off | closed |
+| Crossings and structure | listed schemes | pass | `route-1` sign-off | closed |
+| Planned cells | about 52,000 | 81,129 synthesized, 97,067 after routing | `route-1` | over the estimate (runs/synth_lanes.rst) |
+| Setup at SS, 889 ps | no negative slack | -137.3 ps, TNS -8.70 ns | `route-1` sign-off | open: clock tree |
+| Hold at SS, TT and FF | no negative slack | -93.9 ps, one endpoint in func | `route-1` sign-off | open: clock tree |
+| Clocks: port skew, clock slew | 44.5 ps, 60 ps at TT | 91.4 ps, 161.2 ps | `route-1` sign-off | open |
+| Electrical | slew 320 ps, port buffers | 487 pins over (through-bus hops), 180 ports | `route-1` sign-off | open |
+| Static IR drop | 2% per rail | VDD 3.13%, VSS 4.72% | `route-1` sign-off | open |
+| DRC, routing | clean | 89 markers in two via rules, 4 M4 spacing | `route-1` sign-off | open |
+| LVS, grid, antenna | clean | pass (antenna: no rules in the kit) | `route-1` sign-off | closed |
+| Power on the workload | figure only | 87.8 mW | `route-1` sign-off | recorded |
+| SLVT share | at most 28% of cells | 4.62% | `route-1`, `make check-cells` | closed |
+| Slice placement after routing | none more than one row away | 2,626 registers, none moved | `route-1`, `make check-slice` | closed |
+| Scan shift through every chain | every chain shifts | 27 chains, 12,896 flops | `route-1`, `make scan-shift` | closed |
+| Four-state check after reset | no unknown control output | FOURSTATE PASS | `make fourstate` | closed |
+| Outline | 5:4, 53% starting utilization | 213.30 x 170.64 um, 52.7% | `place-4` | frozen |
 
 The specification's 52,000 cells is an estimate, and the locked ceiling is
-104,000; the count and its causes are in runs/synth_lanes.rst. Every open
-item is listed in signoff/pending.
+104,000; the count and its causes are in runs/synth_lanes.rst.
 
 ## Layout of the repository
 
@@ -71,9 +90,14 @@ result goes; nothing under it is committed.
 
 This is what `.ci/run` calls. It runs, side by side, the reference model's
 self-test, the four-state check, `signoff run --only
-lock,design,bench,mutants`, and the flow through placement with its
-constraint checks, `signoff run --early` on the placed database and the
-floorplan check.
+lock,design,bench,mutants,coverage`, and the flow through placement with
+its constraint checks, `signoff run --early` on the placed database and the
+floorplan check, which also holds the frozen outline.
 
+`make signoff` rebuilds the design from synthesis to GDS (about two hours
+on 8 threads), runs the whole `signoff run` and our own checks (scan shift,
+four-state, slice placement, SLVT and utilization, clock insertion and
+skew), and fails unless sign-off says SIGNOFF PASS and every check passes.
 Other targets: `make bench` (every bench run), `make model` (Murphi),
-`make vectors`, `make synth`, `make place`, `make signoff-function`.
+`make vectors`, `make place`, `make gds`, `make check-layout`,
+`make scan-shift`, `make signoff-function`.
