@@ -213,7 +213,7 @@ gds: $(FLOW_DIR)/final.gds
 # must fail on the vias that it loses
 gds-bad: $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	@if $(GDS_STREAM) --layers $(FLOW_DIR)/logs/gds_bad.lyt --layers-from $(FLOW_DIR)/logs \
+	@if $(GDS_STREAM) --layers $(FLOW_DIR)/logs/gds_bad.lyt --layers-from / \
 	  --out $(FLOW_DIR)/logs/gds_bad.gds > $(FLOW_DIR)/logs/gds_bad.log 2>&1; then \
 	  echo "gds-bad: the stream without its vias passed"; exit 1; fi
 	@grep -E "^gds:" $(FLOW_DIR)/logs/gds_bad.log

@@ -9,3 +9,7 @@ place-2,186aa1d,detailed placement and global route,2,79217,-229.0,-31087.7,-8.6
 place-3,53aff28,detailed placement,2,77374,-33.9,-840.1,-8.6,,,18006,runs/place_3.rst
 place-4,3b56ffb,detailed placement,2,78360,-81.7,-1048.5,-5.6,,,18211,runs/route_1.rst
 route-1,3b56ffb,GDS and whole sign-off,2,97067,-137.3,-8697.0,-93.9,0,4,19978,runs/route_1.rst
+be-cts-1,b46208c,clock tree (nearest SRAM leaf),2,,-107.5,-10442.8,11.2,,,,runs/back_end_1.rst
+be-cts-2,b46208c,clock tree,2,95709,-110.5,-4581.3,6.6,,,19754,runs/back_end_1.rst
+be-grt-3,b46208c,global route (quick repair),2,95973,-315.8,-182971.8,-104.6,0,,19817,runs/back_end_1.rst
+be-final-1,b46208c,detailed route and fill,2,95973,-319.5,-164056.8,-112.7,0,4,19817,runs/back_end_1.rst
