@@ -11,6 +11,10 @@ estimate_parasitics -placement
 # Case analysis holds scan_en and test_mode constant, which hides their nets
 # from repair. Released here, their fanout trees get buffered too. The CI
 # variant skips repair and only legalizes.
+# Port buffers
+# Every port that switches gets a buffer of its own beside its pin.
+buffer_ports
+
 if {$::env(PLACE_VARIANT) eq "full"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design

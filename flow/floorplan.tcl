@@ -96,10 +96,10 @@ set column_orientation {MY R0 MY R0}
 # The block top is the core top taken down to the M4 pitch, so the banks' M4
 # pins stay on track.
 set block_top [expr {0.048 * floor($core_top / 0.048 + 1e-9)}]
-set block_bottom [expr {$block_top - 2 * $bank_height}]
+set block_bottom [expr {$block_top - 2 * $bank_height - $bank_row_gap}]
 dict for {bank slot} $bank_slots {
   lassign $slot row column
-  set y [expr {$block_top - ($row + 1) * $bank_height}]
+  set y [expr {$block_top - ($row + 1) * $bank_height - $row * $bank_row_gap}]
   place_macro -macro_name [dict get $banks $bank] -location "[lindex $column_x $column] $y" \
     -orientation [lindex $column_orientation $column] -exact
 }

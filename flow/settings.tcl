@@ -9,6 +9,9 @@ set target_utilization 0.53
 set core_margin {2.7 2.16}
 set macro_halo 1.0
 set bank_channel_width 14.0
+# The two bank rows stand two halos apart, so the pins along a bank's lower
+# edge keep their spacing to the bank below.
+set bank_row_gap 2.016
 set queue_channel_width 10.0
 set tap_distance 25
 # Bank slots as {row column}: row 0 is the north row, columns run west to
@@ -31,8 +34,11 @@ set north_pins {slab_request_* slab_refill_*}
 
 # Power grid
 set rail_width 0.018
-set strap_width {M5 0.12 M8 1.6 M9 1.6}
-set strap_pitch {M5 10.8 M8 21.6 M9 21.6}
+# M8 straps stay under 0.64 um, because each M5 to M8 stack leaves M6 pads
+# as tall as the M8 strap is wide (M6.W.2). M5 at half the M8 pitch feeds
+# the rails in the bank channels too.
+set strap_width {M5 0.12 M8 0.6 M9 1.6}
+set strap_pitch {M5 5.4 M8 10.8 M9 21.6}
 set sram_strap_pitch 8.0
 set supply_pin_layer M9
 

@@ -201,12 +201,9 @@ close $sites
 
 # Long-hop drivers
 # Each stage-one flop drives the hop to stage two through one inverter (SDFH
-# has only QN). That hop crosses the die in a whole cycle and needs no
-# repeaters, so the inverter is made strong and placed beside its flop, and
-# the hop net is kept from repair. Repeaters would otherwise land in the west
-# bank channel and pull the bus through it. The inverter itself stays free,
-# because repair must be able to buffer the flop's output net, which the scan
-# chain later joins.
+# has only QN). The hop crosses the die in a whole cycle, so the inverter is
+# made strong and placed beside its flop. Repair adds repeaters where the
+# hop needs them: left unbuffered, the routed hops reached 0.81 ns of slew.
 set hop_master [[ord::get_db] findMaster $through_hop_driver]
 set hop_drivers 0
 dict for {pin inst} [dict get $stage_flops one] {
@@ -221,7 +218,6 @@ dict for {pin inst} [dict get $stage_flops one] {
   $driver swapMaster $hop_master
   lassign [$inst getLocation] flop_x flop_y
   place_on_site $driver [expr {$core_x0 + 0.6 + 3 * $slot_width}] [expr {$flop_y / double($dbu)}]
-  [[$driver findITerm Y] getNet] setDoNotTouch 1
   incr hop_drivers
 }
 
@@ -229,7 +225,7 @@ puts "slice_place: $placed_lane_flops lane flops in $lanes columns, $placed_stag
 report_to slice_place.txt {
   puts "lane flops placed: $placed_lane_flops in $lanes columns"
   puts "through-bus flops placed: $placed_stage_flops"
-  puts "hop drivers ($through_hop_driver) placed, hop nets kept from repair: $hop_drivers"
+  puts "hop drivers ($through_hop_driver) placed: $hop_drivers"
 }
 
 save_stage slice_place
