@@ -200,7 +200,8 @@ foreach net [$block getNets] {
 }
 
 # Scan chains, traced through the netlist from scan_in to scan_out
-# Repair may buffer a scan net, so the trace passes through buffers.
+# Repair and the port buffers may buffer a scan net, so the trace passes
+# through buffers (BUF and HB cells).
 proc scan_next {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
@@ -211,7 +212,8 @@ proc scan_next {net depth} {
   if {$depth > 8} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match HB* $master])} continue
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
       set found [scan_next [$output getNet] [expr {$depth + 1}]]
