@@ -12,8 +12,10 @@ estimate_parasitics -placement
 # from repair. Released here, their fanout trees get buffered too. The CI
 # variant skips repair and only legalizes.
 # Port buffers
-# Every port that switches gets a buffer of its own beside its pin.
-buffer_ports
+# Every port that switches gets a buffer of its own beside its pin. Left to
+# itself, buffer_ports picks HB3xp67, which the dont-use list then keeps
+# repair from resizing.
+buffer_ports -buffer_cell $port_buffer
 
 if {$::env(PLACE_VARIANT) eq "full"} {
   unset_case_analysis [get_ports {scan_en test_mode}]

@@ -38,12 +38,7 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Core sides are 1.35k by 1.08k um, which keeps 5:4 exactly on the 0.054 um
-# site and 0.27 um row grid.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set k [expr {int(ceil(sqrt($core_area / (1.35 * 1.08))))}]
-set core_width [expr {1.35 * $k}]
-set core_height [expr {1.08 * $k}]
+lassign $core_size core_width core_height
 lassign $core_margin margin_x margin_y
 set core_x [expr {$margin_x}]
 set core_y [expr {$margin_y}]

@@ -273,7 +273,7 @@ check-floorplan-%: $(FLOW_DIR)/%.odb
 	if [ $$status -ne 0 ]; then tail -n 5 $(FLOW_DIR)/logs/check_floorplan.log; exit 1; fi
 
 # The same check on a damaged copy must fail on every damage it plants
-DAMAGE_TOPICS := utilization keep_out orientation pin_side routing_layers chain
+DAMAGE_TOPICS := outline utilization keep_out orientation pin_side routing_layers chain
 check-floorplan-bad: $(FLOW_DIR)/scan_stitch.odb
 	@if CHECK_STAGE=scan_stitch CHECK_DAMAGE=tests/cases/floorplan_damage.tcl \
 	  $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \

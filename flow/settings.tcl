@@ -5,7 +5,9 @@ set vt_flavors {LVT RVT SLVT}
 set site_name asap7sc7p5t
 
 # Floorplan
-set target_utilization 0.53
+# The outline is fixed at the RTL freeze: 154 steps of 1.35 by 1.08 um keep
+# 5:4 on the site and row grid.
+set core_size {207.90 166.32}
 set core_margin {2.7 2.16}
 set macro_halo 1.0
 set bank_channel_width 14.0
@@ -49,6 +51,7 @@ set synchronizer_stages {{stage_q[0]} {stage_q[1]}}
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
 set through_hop_driver INVx8_ASAP7_75t_L
 
 # Routing

@@ -1,8 +1,8 @@
 # Damage planted in the loaded design and settings for check-floorplan-bad;
 # each step must raise its own FAIL topic.
 
-# utilization: a flow that aims at 60%
-set target_utilization 0.60
+# utilization and outline: a flow that shrinks the core to 189.00 x 151.20 um
+set core_size {189.00 151.20}
 
 # keep_out: a 2 um halo, which the rows cut at 1 um then enter
 set macro_halo 2.0
