@@ -28,6 +28,7 @@ include tb/bench.mk
 include tb/fourstate.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 # Reference model
 vectors:
