@@ -18,3 +18,10 @@ set ::clock_tree_built 1
 read_sdc constraints/pqs_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views_dir/pqs_$mode.sdc
+
+# Mean register arrivals that the port budgets count from
+foreach clock {clk hclk} {
+  foreach corner {slow fast} {
+    puts [format "views_sdc: %s %s mean arrival at %s %.1f ps" $mode $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
