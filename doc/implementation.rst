@@ -2,7 +2,7 @@ marmande-pqs implementation report
 ==================================
 
 ``pqs`` is hardened flat as one ASAP7 macro with ten fakeram SRAMs, at
-LANES = 2 and with 27 scan chains. Synthesis is OpenROAD-flow-scripts'
+LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
@@ -15,27 +15,26 @@ Synthesis and size
 ------------------
 
 Synthesis maps at the slow corner with LVT first, then RVT and SLVT, an
-empty adder map and ABC left out (``-noabc``). DFFHQx4 is barred because
-it has no scan twin.
-LANES = 2 gave the count nearest the planned 52,000 cells, and every
-allowed value was well over it (``synth-l2``, ``synth-l4``, ``synth-l8``).
-``route-2`` synthesized to 81,129 cells and had 99,281 after routing. The
-locked ceiling is 104,000.
+empty adder map and ABC left out (``-noabc``). DFFHQx4 is barred because it
+has no scan twin. LANES = 2 gave the count nearest the planned 52,000
+cells, and every allowed value was well over it (``synth-l2``,
+``synth-l4``, ``synth-l8``). ``route-2`` synthesized to 81,129 cells and
+had 99,281 after routing. The locked ceiling is 104,000.
 
 Floorplan and pins
 ------------------
 
-The outline was fixed at the RTL freeze from the measured area. The
-netlist of 3b56ffb has 11,555 um2 of cells once every flop is its scan
-flop, and the macros take 6,671 um2. At 53% that asks for 34,389 um2, and
-the core is 207.90 x 166.32 um (52.7%), a 5:4 rectangle on whole sites and
-rows. The die is 213.30 x 170.64 um.
+The outline was fixed at the RTL freeze from the measured area. The netlist
+of 3b56ffb has 11,555 um2 of cells once every flop is its scan flop, and
+the macros take 6,671 um2. At 53% that asks for 34,389 um2, and the core is
+207.90 x 166.32 um (52.7%), a 5:4 rectangle on whole sites and rows. The
+die is 213.30 x 170.64 um.
 
 The eight slab banks form a 2 x 4 block on the north edge. In each row the
-two pairs are mirrored so that their pin edges face one of two channels,
-14 um wide, each serving four banks. The two bank rows stand 2.016 um
-apart, so that the pins on an upper bank's lower edge keep their spacing
-to the bank below. Halos are 1 um. The query and weight SRAMs sit in the
+two pairs are mirrored so that their pin edges face one of two channels, 14
+um wide, each serving four banks. The two bank rows stand 2.016 um apart,
+so that the pins on an upper bank's lower edge keep their spacing to the
+bank below. Halos are 1 um. The query and weight SRAMs sit in the
 south-west corner with their pins facing east across a 10 um channel. The
 floorplan script finds every macro by its master and instance name.
 
@@ -54,8 +53,8 @@ and M9 mesh (0.6 um at 10.8 um on M8, 1.6 um at 21.6 um on M9), and the M9
 straps are the block's supply pins. M6 and M7 carry only the landing pads
 of the M5 to M8 stacks. The SRAMs' M4 supply stripes are crossed by M5
 straps every 8 um that rise to M8 in a few stacks, so M6 over the bank
-block stays free for signals. The via arrays of the stacks take cut
-pitches that keep the V6 and V8 cuts at the kit's spacing.
+block stays free for signals. The via arrays of the stacks take cut pitches
+that keep the V6 and V8 cuts at the kit's spacing.
 
 In ``route-1`` the grid had 1.6 um M8 straps at 21.6 um and M5 straps at
 10.8 um. The stacks under the wide M8 straps broke M6.W.2 and V7.M7.EN.1,
@@ -73,8 +72,8 @@ this kit. After global placement, a second script stitches the flops by
 location into 27 chains, one clock domain a chain, keeping each
 synchronizer's two stages together so that no chain ends on a first stage.
 ``route-2`` has 25 chains of 494 flops, one of 478 and the hclk chain of
-68, 12,896 flops in all, and the scan shift simulation passes through
-every chain (``make scan-shift``).
+68, 12,896 flops in all, and the scan shift simulation passes through every
+chain (``make scan-shift``).
 
 Slice placement
 ---------------
@@ -93,9 +92,9 @@ Placement and repair
 --------------------
 
 Global placement is timing and routability driven at a target density of
-0.62. Before repair in detailed placement, every port that switches gets
-a buffer beside its pin (BUFx4 in LVT from the flow of c8e5c8f on, HB3xp67
-in ``route-2``). The front-end timing changes of the RTL took setup at
+0.62. Before repair in detailed placement, every port that switches gets a
+buffer beside its pin (BUFx4 in LVT from the flow of c8e5c8f on, HB3xp67 in
+``route-2``). The front-end timing changes of the RTL took setup at
 placement from -274.7 ps (``place-1``) to -33.9 ps (``place-3``), with
 ideal clocks.
 
@@ -106,26 +105,26 @@ The clk and hclk trees are built with the clock wires estimated on M5 and
 with no non-default rule on the root nets, because repair after the tree
 can stop with ODB-0445 otherwise. The SRAM clock pins are taken off clk
 before the tree is built and hung afterwards on the ungated leaf with the
-earliest clock within 30 um, so each bank read starts early. Setup and
-hold are then repaired at SS and FF together, hold with 15 ps of margin.
+earliest clock within 30 um, so each bank read starts early. Setup and hold
+are then repaired at SS and FF together, hold with 15 ps of margin.
 
-The tree builder puts the 193 clock gates on a branch of their own, and
-the gated registers then land late. In ``route-2`` clk reaches the
-registers from 362 to 549 ps at SS, a skew of 187.2 ps at SS and 128.0 ps
-at FF (``make check-clocks``), and hold repair added 10,955 buffers after
-the tree. This spread sets most of what still fails at sign-off.
+The tree builder puts the 193 clock gates on a branch of their own, and the
+gated registers then land late. In ``route-2`` clk reaches the registers
+from 362 to 549 ps at SS, a skew of 187.2 ps at SS and 128.0 ps at FF
+(``make check-clocks``), and hold repair added 10,955 buffers after the
+tree. This spread sets most of what still fails at sign-off.
 
 Routing
 -------
 
 Global route runs on M2 to M7 with a layer adjustment of 0.25, and repairs
 timing again on its parasitics, with hold buffers capped at 5% of the
-cells. It ended with no overflow in ``route-2`` (58 minutes with repair). In
-``route-1`` about half of the 513 through-bus hops crossed the bank block
-on M6, and the rest routed around it. Detailed route took 25 minutes and left
-no markers. The four spacing markers of ``route-1``, between the abutting
-bank rows, went away with the 2.016 um gap. Filler cells, the final
-database, extraction with the platform's single rule set, and the GDS
+cells. It ended with no overflow in ``route-2`` (58 minutes with repair).
+In ``route-1`` about half of the 513 through-bus hops crossed the bank
+block on M6, and the rest routed around it. Detailed route took 25 minutes
+and left no markers. The four spacing markers of ``route-1``, between the
+abutting bank rows, went away with the 2.016 um gap. Filler cells, the
+final database, extraction with the platform's single rule set, and the GDS
 follow. The kit has no antenna rules.
 
 ECO stage

@@ -86,7 +86,7 @@ Clocks
 Both clocks enter on the south edge, in the east group of pins.
 
 ======== ======== =============================== ================ ================
-Clock    Pin      Period                          Insertion, SS    Insertion, FF
+Clock    Pin (um) Period                          Insertion, SS    Insertion, FF
 ======== ======== =============================== ================ ================
 ``clk``  x 148.1  889 ps (func), 10 ns (test)     256 to 457 ps    164 to 315 ps
 ``hclk`` x 143.2  2.5 ns (func), 10 ns (test)     44 to 51 ps      27 to 32 ps
@@ -97,8 +97,8 @@ The insertion figures are the clock-tree arcs of the Liberty models of
 no clock mux and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
 Configuration accesses cross to clk by a four-phase handshake through
 two-flop synchronizers inside the block, so the top needs no relation
-between the two clocks. In the test
-modes both clocks run at 100 MHz (10 ns), still unrelated.
+between the two clocks. In the test modes both clocks run at 100 MHz
+(10 ns), still unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. In ``route-2`` that mean is 378.5 ps at
@@ -281,16 +281,19 @@ The Liberty models cover functional mode only, at SS and FF. No typical
 model is written. Each model comes from a session that loads only its own
 corner, with the extracted parasitics and the functional constraints less
 the input driving cells, which OpenSTA would otherwise count into every
-arc of the model, the clock pin's too. The block's derates were in force,
-so the arcs already carry its 5% variation, and the top should not derate
-the pqs instances again. OpenSTA writes one table for each arc, and the
-clock pin gets a minimum and a maximum clock-tree arc. We therefore
-recommend a flat check of hold at the ports of the top, with ``pqs.v`` and
-the SPEF of each instance. The SRAM read and write arcs inside the block
-rest on the platform's typical-only fakeram views with a 10% derate, so
-every arc that passes through an SRAM is an estimate. Unused AHB-Lite
-inputs and the constant read-data bits have pins but no arcs. The cell's
-area is the outline's.
+arc of the model, the clock pin's too. Unused AHB-Lite inputs and the
+constant read-data bits have pins but no arcs, and the cell's area is the
+outline's.
+
+The models carry no derate. A model written from the same constraints
+without their derates came out identical, so the top must derate the pqs
+instances by its own 5% like any other cell, and the 10% that the block
+puts on the fakeram views is not in the arcs. Every arc that passes
+through an SRAM rests on the platform's typical-only fakeram views and is
+an estimate. OpenSTA writes one table for each arc, and only the clock
+pins get a minimum and a maximum (their clock-tree arcs). We therefore
+recommend a flat check of hold at the ports of the top, with ``pqs.v``
+and the SPEF of each instance.
 
 The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 ``pqs_fast.spef`` are the same extraction under the two corner names.

@@ -34,9 +34,7 @@ $(VIEWS_DIR)/views.hash: FORCE
 $(VIEWS_DIR)/pqs.lef $(VIEWS_DIR)/pqs.v $(VIEWS_DIR)/pqs_physical.v &: $(VIEWS_DIR)/views.hash
 	$(call views_session,views_physical,views_physical,,$(addprefix $(VIEWS_DIR)/,pqs.lef pqs.v pqs_physical.v))
 
-# Timing models
-# write_timing_model counts an input's driving cell into every arc, the
-# clock port's too, so the models come from the functional SDC without it.
+# Timing models, from the functional SDC without set_driving_cell
 $(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/views.hash
 	sed '/^set_driving_cell/d' constraints/pqs_func.sdc > $@
 

@@ -22,13 +22,14 @@ load_stage final
 read_spef $flow_dir/final.spef
 
 # Functional constraints without set_driving_cell
-# write_timing_model counts an input driver into every arc, the clock
-# port's too, which would hide about 25 ps of hold at the top. The copy
-# without it is made by views.mk.
+# write_timing_model counts an input's driving cell into every arc, the
+# clock port's too, and the top would then count its own driver a second
+# time. views.mk makes the copy without it.
 set ::clock_tree_built 1
 read_sdc $views_dir/model_func.sdc
 set_propagated_clock [all_clocks]
 
+# Worst paths for the log, then the model
 report_checks -path_delay min_max -format end -group_path_count 3
 set name pqs_[string tolower $library_corner]
 set path $views_dir/$name.lib
