@@ -300,7 +300,10 @@ The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 
 The SDC files name internal pins of ``pqs.v`` (the reference registers and
 the handshake registers of the configuration crossing), so they apply to
-that netlist and to no earlier one.
+that netlist and to no earlier one. Read by OpenSTA alone with ``pqs.v``
+and ``pqs_slow.spef`` at SS, ``pqs_func.sdc`` gives the worst setup slack
+that sign-off found, -81.3 ps, with no name left unmatched (``route-2``
+views).
 
 Open items
 ----------
