@@ -488,12 +488,134 @@ short and the full-width hop gets a whole cycle. Over the bank block that hop
 runs on M6, where the 85 um block height gives about 1,300 tracks for 513
 wires, and it needs no repeaters (about 2 kOhm and 30 fF end to end).
 
-Signals route on M2 to M7. The supply mesh is on M8 and M9 with the block's
-supply pins on M9, over the M1 and M2 rails. The SRAMs' M4 supply stripes are
-joined by M5 straps over each bank that meet the M8 straps through a few via
-stacks, so that M6 over the banks stays free for the through bus. Static IR
-drop must stay within 2% per rail at the workload's power, with 3 mW per
-SRAM.
+Signals route on M2 to M7. M8 and M9 carry only the power grid.
+
+Power grid
+----------
+
+The grid is a mesh from the block's M9 supply pins down to the M1 and M2
+rails. Static IR drop must stay within 2% of 0.7 V per rail (14 mV) at the
+workload's power, with 3 mW added for each SRAM since the fakeram views
+carry no power. The block is fed over its M9 pins at the chip level, so M9
+itself takes no drop in the block's own analysis, and every M9 pin must be
+joined by the chip's grid. We size the block for about 1% (7 mV) and keep the
+other half for routed designs that draw more and for the chip grid's share.
+
+=========== ============================= ======== ===========================
+Layer       Shapes                        Pitch    Connection
+=========== ============================= ======== ===========================
+M9          1.6 um vertical straps, pins  10.8 um  to M8 (V8, 0.114 um cuts)
+M8          0.6 um horizontal straps      10.8 um  to M5 (V5 to V7, 0.078 um)
+M5, core    0.12 um vertical straps       5.4 um   to M2 (V2 to V4)
+M5, SRAMs   0.408 um straps over each     4.0 um   to the SRAM's M4 stripes
+            SRAM, from 2.0 um
+M1, M2      0.018 um rails                0.54 um  V1 along the rail
+=========== ============================= ======== ===========================
+
+The two nets' straps run in pairs 2 um apart on M8 and M9. The first M8 pair
+starts 0.86 um above the core's lower edge, which puts a strap of each net
+within 0.6 um of both the lower and the upper core edge. M8 straps stay
+under 0.64 um, because each M5 to M8 stack leaves an M6 pad as tall as the
+M8 strap is wide (M6.W.2). M5 straps over an SRAM stay under the 0.48 um
+that M5.W.2 allows. The stacks from the SRAM straps land on the same M8
+rows as the core stacks, so they block no further M6 tracks for the through
+bus over the bank block (16 rows of pads over its 86 um).
+
+Loads
+~~~~~
+
+Route-2's workload gives 89.0 mW at the typical corner. Sign-off counts
+6.18 mW for each SRAM, the view's own 3.2 mW of read and write power on the
+workload plus the 3 mW above, so the ten SRAMs draw 61.8 mW (8.8 mA each)
+and the standard cells 27.2 mW (38.9 mA). The cells average 1.5 uA/um2 over
+the rows, but reach 3.4 uA/um2 in the west bank channel and 5.3 uA/um2 in
+its top 10 um, where the north pins' buffers and the first crossbar level
+sit. An SRAM draws 12.6 uA/um2 over its area and the weight SRAM, half as
+wide, 25 uA/um2. The SRAMs set the grid.
+
+Resistances
+~~~~~~~~~~~
+
+Sign-off uses the kit's values, with M8 and M9 at 0.401 ohm per square
+(the platform's view gives them none).
+
+======================== =============== ==================================
+Element                  Kit value       Per length or per stack
+======================== =============== ==================================
+M1 rail, 0.018 um        1.268 ohm/sq    70.4 ohm/um
+M2 rail, 0.018 um        0.832 ohm/sq    46.2 ohm/um (27.9 with M1)
+M5 strap, 0.12 um        0.463 ohm/sq    3.86 ohm/um
+M5 strap, 0.408 um       0.463 ohm/sq    1.13 ohm/um
+M8 strap, 0.6 um         0.401 ohm/sq    0.67 ohm/um
+V1, V2, V3               17.2 ohm a cut
+V4, V5                   11.8 ohm a cut
+V6, V7                   8.2 ohm a cut
+V8                       6.3 ohm a cut   0.09 ohm for a 5 x 14 array
+M2 to M5 stack                           20.2 ohm (3, 2 and 2 cuts)
+M5 to M8, 0.12 um strap                  3.5 ohm (8 cuts a level)
+M5 to M8, 0.408 um strap                 0.71 ohm (40 cuts a level)
+======================== =============== ==================================
+
+Drop by layer
+~~~~~~~~~~~~~
+
+A strap that carries ``i`` per um between feeds ``s`` apart drops
+``i r s^2 / 8`` at its middle, and a free end of length ``c`` drops
+``i r c^2 / 2``. A stack drops its current times its resistance. The drops
+of one path add. We take the cells at 5.3 uA/um2, the worst we saw, and the
+SRAMs at their full current. For example, a core M5 strap feeds a column
+5.4 um wide, so it carries 5.3 x 5.4 = 28.6 uA per um, and between M8 straps
+10.8 um apart it drops 28.6e-6 x 3.86 x 10.8^2 / 8 = 1.6 mV.
+
+======================================= ============ =========
+Drop at the worst place, mV             Route-2 grid This grid
+======================================= ============ =========
+rails, 5.4 um span                      0.3          0.3
+rails, 4.9 um end at a bank halo        1.0          1.0
+M2 to M5 stack                          0.3          0.3
+M5 core strap, 10.8 um span             1.6          1.6
+M5 core strap, 8.2 um end at the top    3.7          none
+M5 to M8 stack, core                    1.1          1.1
+M8 over the banks                       5.3          1.3
+V8 array                                0.3          0.1
+bank strap, 10.8 um span                5.9          0.9
+bank strap, 10 um end                   20           3.0
+bank stacks                             3.9          0.4
+weight SRAM strap, 10.8 um span         11.8         1.7
+weight SRAM strap end (5.2, 8.3 um)     10.8         4.1
+weight SRAM stacks                      7.7          0.8
+======================================= ============ =========
+
+These are estimates from the formulas above. With this grid a cell's path
+(rails, both stacks, core M5, M8 and V8) comes to about 5.5 mV at worst, a
+bank's to about 5 mV and the weight SRAM's to about 6 mV, each within the
+7 mV we size for. The end figures run above what sign-off measures (route-2's
+banks measured 12 to 16.7 mV in all), so the table serves to compare grids
+and to find the weak layer, not to predict the figure.
+
+The route-2 grid (M9 at 21.6 um, no VDD M8 strap in the top 8.2 um of the
+core, SRAM straps of 0.12 um at 8.0 um) measured 2.42% on VDD and 2.75% on
+VSS (route-2). Two places failed:
+
+- The north edge of the west bank channel (VDD 17.0 mV at 88.6, 167.1 um).
+  The M8 pairs started 4.0 um above the core's lower edge, so the last VDD
+  strap ended 8.2 um below the top, while the last VSS strap reached it.
+  The channel's rails and its two VDD M5 straps hung from that strap, and
+  the channel's top is the densest part of the block. The M8 strap itself
+  carried the banks' current to M9 pins 21.6 um apart, and the channel's
+  rails run 4.7 um past the last M5 strap to bank 1's halo.
+- The weight SRAM (VSS 19.3 mV, VDD 15.7 mV). At an 8.0 um pitch from
+  2.0 um its 8.36 um width holds one 0.12 um strap of each net, which
+  carries the whole 8.8 mA: about 12 mV on the strap between M8 straps and
+  8 mV in its four 8-cut stacks. The banks, with two such straps a net,
+  measured 12 to 16.7 mV for the same reason.
+
+On route-2's routed database this grid measured 0.99% on VDD and 1.06% on
+VSS (pdn-1). The SRAMs fell to 5.0 mV at most, and the worst place is now
+the east side of the west bank channel at mid-height, where the rails run
+4.7 um past the last M5 strap to bank 3's halo. M5 straps along the channel
+edges would lower it further, but their M2 to M5 stacks would put M4 pads in
+front of every bank pin, so they are held back while the margin lasts.
 
 Timing plan
 -----------

@@ -13,11 +13,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $strap_width M5] -spacing 0.072 \
-  -pitch [dict get $strap_pitch M5] -offset 0.3
+  -pitch [dict get $strap_pitch M5] -offset [dict get $strap_offset M5]
 add_pdn_stripe -grid core -layer M8 -width [dict get $strap_width M8] -spacing 2.0 \
-  -pitch [dict get $strap_pitch M8] -offset 4.0
+  -pitch [dict get $strap_pitch M8] -offset [dict get $strap_offset M8]
 add_pdn_stripe -grid core -layer M9 -width [dict get $strap_width M9] -spacing 2.0 \
-  -pitch [dict get $strap_pitch M9] -offset 4.0
+  -pitch [dict get $strap_pitch M9] -offset [dict get $strap_offset M9]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The M5 to M8 stacks leave M6 and M7 to signals apart from their landing
@@ -26,11 +26,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
-# M5 straps cross each SRAM's M4 supply stripes and rise to the M8 mesh in
-# a few stacks, so M6 over the bank block stays free for the through bus.
+# M5 straps cross each SRAM's M4 supply stripes and rise to M8 only where
+# the M8 straps cross, so M6 between those rows stays free for the through bus.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
   -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_width M5] -spacing 0.072 \
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing 0.072 \
   -pitch $sram_strap_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078

@@ -40,8 +40,13 @@ set rail_width 0.018
 # as tall as the M8 strap is wide (M6.W.2). M5 at half the M8 pitch feeds
 # the rails in the bank channels too.
 set strap_width {M5 0.12 M8 0.6 M9 1.6}
-set strap_pitch {M5 5.4 M8 10.8 M9 21.6}
-set sram_strap_pitch 8.0
+set strap_pitch {M5 5.4 M8 10.8 M9 10.8}
+# The M8 offset puts a strap of each net within 0.6 um of the top and bottom
+# core edges, so no rail end hangs from M5 alone.
+set strap_offset {M5 0.3 M8 0.86 M9 4.0}
+# SRAM straps stay under the 0.48 um that M5.W.2 allows.
+set sram_strap_width 0.408
+set sram_strap_pitch 4.0
 set supply_pin_layer M9
 
 # Scan
