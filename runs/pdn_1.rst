@@ -102,12 +102,35 @@ Sign-off counts this class as one that stock blocks break too. V4.M5.AUX.2, V5.M
 V7.M8.AUX.2 appear in both, at counts that are not comparable, since each
 run draws its own windows.
 
+Global route
+------------
+
+Route-2's clock-tree database (``cts.odb``) with the new grid went through
+the flow's first global route (the same layers, adjustment, pin access and
+``global_route -allow_congestion``, without repair). Against the same step
+in route-2:
+
+=============================== ============== ==============
+Figure                          route-2 grid   this grid
+=============================== ============== ==============
+overflow                        0              0
+M5 resource, usage              832,854, 17.8% 815,413, 19.1%
+M6 resource, usage              662,876, 24.9% 661,637, 24.5%
+M4 usage                        27.6%          29.0%
+wire length (um)                935,287        938,697
+extra iterations                13             14
+=============================== ============== ==============
+
+The wider SRAM straps take 2.1% of the M5 resource and the M6 resource over
+the bank block is nearly unchanged.
+
 Unchecked
 ---------
 
-- The grid has not been through a full run. Routing with the wider SRAM
-  straps is unchecked: they take about a quarter of the M5 tracks over each
-  bank (two were about 4%), where the north pins' nets drop from the edge.
+- The grid has not been through a full run. Global route passes, but
+  detailed routing with the wider SRAM straps is unchecked: they take about
+  a quarter of the M5 tracks over each bank (before, about 4%), where the
+  north pins' nets drop from the edge.
 - DRC in the 316 windows that the deck did not draw, and DRC with the
   signal wiring of a full run.
 - The drop of the next full run, whose placement and power will differ.
