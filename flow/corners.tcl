@@ -23,6 +23,19 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 }
 
+# Hold repair with the delay cells
+# The platform's *xp* ban also bars the HB delay cells. With plain buffers
+# alone, hold repair after the tree took 10,632 buffers, mostly on scan
+# links; with HB1 to HB4 it took 3,295 (runs/cts_trials.rst). The ban
+# stands for every other step, so the inserted delay cells are never
+# resized.
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set status [catch {repair_timing -hold {*}$args} message]
+  restrict_cells
+  if {$status} { error $message }
+}
+
 # Clock wires
 # The platform estimates clock wires at 51 ohm/um, a mix of the lower layers.
 # The tree is routed on M4 to M7 and mostly on M5 and M4 between the leaf

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 read_corner_libraries
 load_stage detail_place
 read_constraints
@@ -11,6 +12,34 @@ restrict_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Clock gates at their registers
+# A gate left beside its enable logic sends the gated clock back across the
+# block to the root of its subtree (the sampler's walk gate sat 20 um from
+# both ends in route-2). Each gate moves to the centroid of its registers,
+# and ICGx1 goes up to ICGx2, before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks == 0} { error "cts: clock gate [$inst getName] drives nothing" }
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} { $inst swapMaster $gate_master }
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to their registers"
 
 # SRAM clock pins off the tree
 # The tree builder puts macros on a tree of their own, which clocks them well
@@ -116,7 +145,7 @@ report_corners cts_before_repair
 # Hold gets 15 ps of margin at both corners. The fakeram inputs need 50 ps of
 # hold, and the routed clock and extracted wires move both ends of each path.
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold -hold_margin 15 -verbose
 
 detailed_placement
 check_placement -verbose
@@ -132,6 +161,10 @@ foreach inst [$block getInsts] {
 }
 report_to cts.txt {
   puts "clock tree buffers: $buffers"
+  foreach corner {slow fast} {
+    puts "\nclk arrival by leaf group, $corner corner (ps)"
+    foreach line [::clock_groups::report clk $corner] { puts $line }
+  }
   foreach line $sram_lines { puts $line }
   foreach corner {slow fast} {
     puts "\n$corner corner"

@@ -24,7 +24,7 @@ report_corners global_route_before_repair
 repair_design
 if {$::env(ROUTE_REPAIR) eq "full"} {
   repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose
+  repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
 }
 
 # The repaired nets are routed again, and only those.

@@ -14,3 +14,8 @@ be-cts-2,b46208c,clock tree,2,95709,-110.5,-4581.3,6.6,,,19754,runs/back_end_1.r
 be-grt-3,b46208c,global route (quick repair),2,95973,-315.8,-182971.8,-104.6,0,,19817,runs/back_end_1.rst
 be-final-1,b46208c,detailed route and fill,2,95973,-319.5,-164056.8,-112.7,0,4,19817,runs/back_end_1.rst
 route-2,3a5e90b,GDS and whole sign-off,2,99281,-81.3,-3051.0,-31.1,0,0,20244,runs/route_2.rst
+cts-v1,f64327d,clock tree (trial),2,,-1.7,,0.0,,,,runs/cts_trials.rst
+cts-v2,f64327d,clock tree (trial),2,,-0.8,,-61.8,,,,runs/cts_trials.rst
+cts-b2,f64327d,clock tree (trial),2,,0.1,,0.0,,,,runs/cts_trials.rst
+cts-h1,f64327d,clock tree (trial),2,,0.2,,0.0,,,,runs/cts_trials.rst
+cts-h2,f64327d,clock tree (trial),2,,-0.7,,0.0,,,,runs/cts_trials.rst

@@ -1,0 +1,68 @@
+Clock tree trials from route-2's detailed placement
+===================================================
+
+The trials ``cts-*`` ran the clock tree stage, with its SRAM clock hookup and
+its setup and hold repair at SS and FF, on route-2's ``detail_place.odb``
+(flow 3a5e90b), four threads each. They were judged by the stage's own
+summary lines, by the clk arrival at every register at SS, and by the number
+of hold buffers that repair needed. None was routed.
+
+Reading the built tree
+----------------------
+
+The route-2 tree, read by leaf group with ``flow/clock_groups.tcl``, spread
+clk at SS from 331.8 to 433.6 ps at the tree stage and from 335.7 to
+512.6 ps on the routed and extracted database. Three causes stand out:
+
+- The sampler's walk gate sat at x = 155 um, 20 um from both the leaf
+  buffer that clocks it and the root buffer of its own subtree, driving that
+  wire with an ICGx1. Its 275 registers moved from a median of 396 ps at the
+  tree stage to 456 ps once routed, and set the hold misses on the scan
+  links from ``u_sampler`` into the visibility buffer.
+- One branch of the ungated tree serves the refill buffer registers along
+  the bank block (y = 120 to 125 um) from a level-6 buffer at y = 60 um.
+  Its 25 leaves (193 registers) arrive at about 431 ps against a median of
+  378 ps. These are port registers, and they set route-2's port-skew miss
+  (``u_refill.buffer_beat_q[4]`` at 466 ps against a mean of 378 ps).
+- Before hold repair, 1,763 of the 2,613 hold misses at FF are scan-input
+  links, 310 are SRAM inputs and 588 are data inputs. Repair with plain
+  buffers then needs three to four BUFx2 a link.
+
+::
+
+  reg:SI     1763 endpoints, worst -49.1 ps (FF, before repair)
+  sram:*      310 endpoints, worst -67.7 ps
+  reg:D       588 endpoints, worst -44.5 ps
+
+Trials
+------
+
+============ ============================================== ============ ============ ========= =============
+Trial        Change over route-2's stage                    clk at SS    5% to 95%    setup     hold buffers
+============ ============================================== ============ ============ ========= =============
+route-2      (as built)                                     331.8-433.6  358.3-416.7  -3.9 ps   10,955
+cts-v1       clock gates at their registers, ICGx2          325.6-433.6  349.5-408.9  -1.7 ps   10,632
+cts-v2       v1 and ``-no_insertion_delay``                 305.4-476.9  315.6-459.0  -0.8 ps   7,836 (hold -61.8 ps left)
+cts-b2       v1 and leaf balancing (delays, moves)          364.6-449.3  375.8-408.8  0.1 ps    11,006
+cts-h1       v1 and HB delay cells for hold repair          325.6-433.6  349.5-408.9  0.2 ps    3,295
+cts-h2       b2 and HB delay cells                          364.2-451.8  376.6-406.3  -0.7 ps   6,592
+============ ============================================== ============ ============ ========= =============
+
+The leaf balancing trial (981 delay buffers ahead of early leaves, 177 late
+leaves moved to other tree nets) halved the 5% to 95% range, but left the
+late refill branch where it was, and it raised the hold misses before repair
+(TNS at FF from -25.7 to -30.6 ns), so it is not in the flow. Moving the late
+branch to a new buffer fed from higher up the tree made it later still,
+because the branch's 60 um run to the north is wire, not buffers. That
+branch needs repeaters or a tree node in the north, and is left open.
+
+Adopted
+-------
+
+The flow now moves each clock gate to the centroid of its registers and
+sizes ICGx1 up to ICGx2 before the tree is built, and lets hold repair (after
+the tree and at global route) use the HB1 to HB4 delay cells, which the
+platform's ``*xp*`` ban bars elsewhere. On the same placement this cut the
+hold buffers from 10,955 to 3,295 with setup met at the tree stage. The
+refill branch's lateness and the gated groups' spread are unchanged by these
+two steps.
