@@ -590,7 +590,7 @@ These are estimates from the formulas above. With this grid a cell's path
 (rails, both stacks, core M5, M8 and V8) comes to about 5.5 mV at worst, a
 bank's to about 5 mV and the weight SRAM's to about 6 mV, each within the
 7 mV we size for. The end figures run above what sign-off measures (route-2's
-banks measured 12 to 16.7 mV in all), so the table serves to compare grids
+banks measured 10.9 to 16.7 mV in all), so the table serves to compare grids
 and to find the weak layer, not to predict the figure.
 
 The route-2 grid (M9 at 21.6 um, no VDD M8 strap in the top 8.2 um of the
@@ -608,7 +608,7 @@ VSS (route-2). Two places failed:
   2.0 um its 8.36 um width holds one 0.12 um strap of each net, which
   carries the whole 8.8 mA: about 12 mV on the strap between M8 straps and
   8 mV in its four 8-cut stacks. The banks, with two such straps a net,
-  measured 12 to 16.7 mV for the same reason.
+  measured 10.9 to 16.7 mV for the same reason.
 
 On route-2's routed database this grid measured 0.99% on VDD and 1.06% on
 VSS (pdn-1). The SRAMs fell to 5.0 mV at most, and the worst place is now

@@ -56,7 +56,7 @@ VDD worst place                 88.6, 167.1 um (top of  88.2, 105.0 um (west
 VSS drop                        2.75%, 19.3 mV          1.06%, 7.45 mV
 VSS worst place                 weight SRAM             88.6, 105.3 um (same)
 weight SRAM, VDD / VSS          15.7 / 19.3 mV          3.3 / 5.0 mV
-worst bank, VDD / VSS           13.9 / 16.7 mV          3.1 / 3.0 mV
+worst bank, VDD / VSS           13.7 / 16.7 mV          3.1 / 3.0 mV
 M9 pin shapes a net             10                      19
 ir check time (-j 2)            557 s                   679 s (-j 1)
 =============================== ======================= =====================
