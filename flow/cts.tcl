@@ -58,12 +58,15 @@ foreach inst [$block getInsts] {
 
 # Tree
 # -apply_ndr none: with the stock rule on the root nets, repair_timing after
-# the tree can stop with ODB-0445.
+# the tree can stop with ODB-0445. -no_obstruction_aware: with obstruction
+# awareness the builder pushed the branch for the refill registers under the
+# bank block down to y = 60 um, 63 um from its leaves, and those port
+# registers came 53 ps after the median (runs/cts_trials.rst).
 set root_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 # Leaf nets of the ungated clk tree
 # A leaf net is driven by a tree buffer and reaches flop clock pins directly.

@@ -46,7 +46,18 @@ cts-v2       v1 and ``-no_insertion_delay``                 305.4-476.9  315.6-4
 cts-b2       v1 and leaf balancing (delays, moves)          364.6-449.3  375.8-408.8  0.1 ps    11,006
 cts-h1       v1 and HB delay cells for hold repair          325.6-433.6  349.5-408.9  0.2 ps    3,295
 cts-h2       b2 and HB delay cells                          364.2-451.8  376.6-406.3  -0.7 ps   6,592
+cts-o1f      h1 and ``-no_obstruction_aware``               323.5-422.5  349.7-408.7  0.2 ps    4,487
 ============ ============================================== ============ ============ ========= =============
+
+A trial with ``-distance_between_buffers 40`` (cts-o2, tree only) left the
+refill branch at 433.6 ps. Without obstruction awareness (cts-o1 and o1f)
+the builder no longer routes that branch round the bank block from the
+south, and the ungated registers span 353.3 to 406.1 ps at SS before repair
+(359.7 to 439.8 ps in cts-o2)::
+
+  groups slow: (ungated)            3550   353.3   373.4   381.9   393.1   406.1
+  groups slow: u_through_bus.u_stage_one_gate.u_cell   512   352.3 ... 354.4
+  groups slow: (all)               12838   318.4   349.2   381.5   403.4   418.6
 
 The leaf balancing trial (981 delay buffers ahead of early leaves, 177 late
 leaves moved to other tree nets) halved the 5% to 95% range, but left the
@@ -54,15 +65,19 @@ late refill branch where it was, and it raised the hold misses before repair
 (TNS at FF from -25.7 to -30.6 ns), so it is not in the flow. Moving the late
 branch to a new buffer fed from higher up the tree made it later still,
 because the branch's 60 um run to the north is wire, not buffers. That
-branch needs repeaters or a tree node in the north, and is left open.
+branch was cured instead by building the tree without obstruction
+awareness (below).
 
 Adopted
 -------
 
 The flow now moves each clock gate to the centroid of its registers and
-sizes ICGx1 up to ICGx2 before the tree is built, and lets hold repair (after
-the tree and at global route) use the HB1 to HB4 delay cells, which the
-platform's ``*xp*`` ban bars elsewhere. On the same placement this cut the
-hold buffers from 10,955 to 3,295 with setup met at the tree stage. The
-refill branch's lateness and the gated groups' spread are unchanged by these
-two steps.
+sizes ICGx1 up to ICGx2 before the tree is built, builds the tree without
+obstruction awareness, and lets hold repair (after the tree and at global
+route) use the HB1 to HB4 delay cells, which the platform's ``*xp*`` ban bars
+elsewhere. On the same placement this is trial cts-o1f: 4,487 hold buffers
+in place of 10,955, setup met at the tree stage, and clk at SS from 323.5 to
+422.5 ps (median 383.0) in place of 331.8 to 433.6 ps. The visibility
+entries keep the earliest registers (318.4 ps before repair) and the
+configuration gates the latest (418.6 ps). Which of them sit on port paths,
+and by how much the routed tree moves them, the next full run shows.
