@@ -37,6 +37,14 @@ The number of channel lanes, LANES, may be 2, 4 or 8. It was set to 2 at
 the first synthesis, which gave the cell count nearest the planned 52,000
 (runs/synth_lanes.rst).
 
+The 52,000 cells were an estimate made before the RTL. The frozen RTL
+synthesizes to 81,129 cells at LANES = 2 (run route-2), and we now plan with
+that figure. Most of the difference is in the six projection units, whose
+two 18 x 18 multipliers, reciprocal table and operand multiplexers come to
+about 5,500 cells each against 2,200 planned, and in the eight 279-bit
+visibility buffer entries with their read multiplexers. Scan, the clock
+trees, the port buffers and repair add about a fifth after synthesis.
+
 Samples are taken in a fixed order: for each visible camera in increasing
 camera number, levels 0, 1, 2 and 3. A query seen by ``n`` cameras has
 ``4 n`` samples.
@@ -398,7 +406,7 @@ acknowledge raised before the reset is seen to fall.
 Clock gating and scan
 ---------------------
 
-Clock gates (ICGx1 cells behind ``pqs_clock_gate``, with their test enable on
+Clock gates (ICG cells behind ``pqs_clock_gate``, with their test enable on
 ``scan_en``) cover the through-bus data stages, the lane stages and
 accumulators, the projection registers, the projected-query buffer entries
 and the configuration registers. A stage's data flops are gated by the valid bit entering that stage, and valid
@@ -627,3 +635,62 @@ feature register, about 620 ps of the 862 ps left after uncertainty. The
 fakeram views are typical only, so every figure that rests on them is an
 estimate. Multipliers wider than 8 x 8 take two stages. LVT is the base
 flavour, with SLVT held to at most 28% of cells.
+
+Clock tree
+----------
+
+clk reaches 12,828 registers and 10 SRAMs, 9,278 of the registers behind one of
+193 clock gates. The port budgets count from the mean clock arrival at the
+registers, so the insertion delay itself costs no port time. What matters is
+the spread. Registers on port paths must lie within 44.5 ps (5% of the
+period) of the mean at every corner, and the setup uncertainty of 27 ps
+leaves no room for skew between two registers that talk to each other. We
+therefore aim at these figures at SS after the tree stage, which leaves
+about 15 ps for the routed clock wires to move the arrivals:
+
+============================================ ==========================
+Figure at SS                                 Target
+============================================ ==========================
+Insertion delay, median                      about 380 ps, at most 420
+Registers on port paths, from the mean       within 30 ps
+All registers, 5% to 95%                     60 ps
+Clock-pin slew at TT                         60 ps
+============================================ ==========================
+
+The insertion delay is what about a dozen BUFx12f stages over a 213 um die give
+with the wires estimated as M5 (19 ohm/um against the platform's default 51).
+A shallower tree would need larger leaf clusters, and those break the slew
+target first.
+
+Each clock gate is placed at the centroid of the registers it drives, before
+the tree is built, and is sized to ICGx2. Synthesis leaves a gate beside its
+enable logic, which can be 20 um away from its registers, and the gated
+clock then runs back across the block to the root of its subtree. A gate
+drives a single buffer, the root of its own subtree, which the builder makes
+with leaf clusters of at most 15 registers. The largest gated net, each
+through-bus stage, has 512 registers. A visibility buffer entry has 279.
+
+The builder puts the gates on a tree of their own and delays that tree or
+the register tree at the root, so that the gated and ungated registers reach
+about the same median. It does so from its own estimate of each gate's
+subtree, so individual gates land up to 40 ps either side of the median. We
+read the result by leaf group (``reports/cts.txt``, one line a gate family)
+after each tree build. Obstruction awareness is off, because with it the
+branch for the refill registers, along the south edge of the bank block, was
+built round the banks from 63 um away and came 53 ps late
+(runs/cts_trials.rst).
+
+The SRAM clock pins are taken off clk before the tree and hung afterwards on
+a leaf net of the register tree within 30 um of the pin, the earliest one
+there. The fakeram views want about 50 ps of hold on every input at every
+corner. An SRAM clocked at the early edge of its neighbours gives the bank
+read more time and its inputs more hold, while the paths into the SRAMs have
+setup to spare.
+
+Hold is repaired after the tree and again at global route with 15 ps of
+margin, so that the routed and extracted clock, which moved register
+arrivals by up to 20 ps in route-2, leaves no miss. The repair may use the
+HB delay cells, which the platform bars elsewhere. Most of the misses are
+scan links, where a flop's QN drives the next flop's scan input directly.
+With plain buffers these took about three buffers a link (10,955 in all in
+route-2); with the delay cells about one.
