@@ -48,7 +48,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
-  check-floorplan-bad cts route finish gds gds-bad FORCE
+  check-floorplan-bad cts route eco finish gds gds-bad FORCE
 
 # Synthesis
 # The hash takes the RTL list from design.json, not the file, so a change to
@@ -172,12 +172,21 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash $(FLOW_DIR)/global_route.odb
 
 route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/global_route.txt
 
+# Timing ECO on the extracted routed database, with incremental routing
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
+	$(call hash_inputs,$< flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash $(FLOW_DIR)/route.odb
+	$(call openroad_stage,eco)
+
+eco: $(FLOW_DIR)/eco.odb
+
 # Filler cells and the final database, then extraction and timing at both
 # corners
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/route.hash FORCE
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco.hash FORCE
 	$(call hash_inputs,$< flow/finish.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash $(FLOW_DIR)/eco.odb
 	$(call openroad_stage,finish)
 
 finish: $(FLOW_DIR)/final.odb

@@ -1,0 +1,218 @@
+# Timing ECO on the routed database, with incremental routing
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_corner_libraries
+set eco_script [file normalize [info script]]
+
+# Extraction in a session of its own
+# extract_parasitics rewrites every wire of the database and drops the
+# router's patches, so it never runs in the session that routes. This script
+# runs again as a child with ECO_EXTRACT set, loads the named stage, writes
+# its SPEF and exits.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) stage spef
+  load_stage $stage
+  read_built_constraints
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+proc read_extracted {stage} {
+  global flow_dir eco_script
+  set spef $flow_dir/eco_$stage.spef
+  set log $flow_dir/logs/eco_extract_$stage.log
+  if {[catch {exec env ECO_EXTRACT=[list $stage $spef] openroad -exit -no_init -threads [ord::thread_count] \
+      $eco_script > $log 2>@1}]} {
+    error "eco: extraction of $stage failed (log $log)"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# Worst setup and hold slack at both corners, in ps
+proc worst_slacks {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      dict set slacks "$corner $check" [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      dict set slacks "$corner $check tns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $slacks
+}
+
+# Master and placement of each cell, and the pins of each signal net
+proc layout_snapshot {} {
+  set cells {}
+  set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [dict get $cells [$inst getName]]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+load_stage route
+restrict_cells
+read_built_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
+set block [ord::get_db_block]
+
+# Timing before
+read_extracted route
+report_corners eco_before
+set before [worst_slacks]
+lassign [layout_snapshot] cells_before nets_before
+
+# Repair
+# Each step is capped, so a bad input stops the stage short instead of
+# filling the rows. The hold margin covers the wires of the new buffers,
+# which the repair only estimates.
+global_route -start_incremental
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $electrical electrical violations before repair"
+if {$electrical > 0} {
+  repair_design -max_utilization 75
+}
+repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -max_utilization 75 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -max_utilization 75 -verbose
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Count the edits
+lassign [layout_snapshot] cells_after nets_after
+set inserted 0
+set resized 0
+set removed 0
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr inserted
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    incr resized
+  }
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} { incr removed }
+}
+puts "eco: $inserted cells inserted, $resized resized, $removed removed"
+
+# Wires of the nets whose pins changed or moved
+set changed 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+
+# Detailed route
+# The router can stop with DRT-1231 on a pin that it finds no access point
+# for, on a net that the repair did not touch. That net loses its wire too,
+# and the route runs again.
+proc access_failures {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [regexp -all -inline {\S+} $line] {
+      set word [string trim $word "().,"]
+      set slash [string last / $word]
+      if {$slash < 1} continue
+      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+
+set route_log $flow_dir/logs/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set status [catch {
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {!$status} break
+  set nets [access_failures $route_log]
+  if {$attempt >= 3 || ![llength $nets]} { error "eco: detailed route failed: $message" }
+  puts "eco: DRT-1231 on [llength $nets] nets, their wires go and the route runs again"
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
+# Routing and placement checks
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+set markers 0
+if {[file exists $flow_dir/reports/eco_drc.rpt]} {
+  set report [open $flow_dir/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+if {$markers > 0} { error "eco: $markers router markers left" }
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced > 0} { error "eco: $unplaced cells unplaced" }
+
+# Timing after, on the extraction of the routed result
+write_db $flow_dir/eco_routed.odb
+read_extracted eco_routed
+file delete $flow_dir/eco_routed.odb
+report_corners eco
+set after [worst_slacks]
+
+report_to eco.txt {
+  puts "cells inserted: $inserted"
+  puts "cells resized: $resized"
+  puts "cells removed: $removed"
+  puts "nets routed again: $changed"
+  puts "router markers: $markers"
+  puts [format "%-22s %10s %10s" "worst slack (ps)" before after]
+  foreach key {{slow setup} {slow setup tns} {slow hold} {slow hold tns} {fast setup} {fast hold} {fast hold tns}} {
+    puts [format "%-22s %10.1f %10.1f" $key [dict get $before $key] [dict get $after $key]]
+  }
+  report_design_area
+}
+
+save_stage eco
