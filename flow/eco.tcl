@@ -85,8 +85,7 @@ lassign [layout_snapshot] cells_before nets_before
 
 # Repair
 # Each step is capped, so a bad input stops the stage short instead of
-# filling the rows. The hold margin covers the wires of the new buffers,
-# which the repair only estimates.
+# filling the rows.
 global_route -start_incremental
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
@@ -94,8 +93,17 @@ puts "eco: $electrical electrical violations before repair"
 if {$electrical > 0} {
   repair_design -max_utilization 75
 }
+
+# Hold repair spends setup slack on wires that it only estimates. On
+# route-2 three of its buffers on the sampler's select paths cost 25 ps of
+# setup once routed, so it keeps 20 ps of setup here, and a second setup
+# pass that removes no buffer aims 10 ps high.
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -max_utilization 75 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -max_utilization 75 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 2 -max_utilization 75 -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 1 -max_utilization 75 -verbose
+set repaired [worst_slacks]
+puts [format "eco: estimated after repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+  [dict get $repaired {slow setup}] [dict get $repaired {slow hold}] [dict get $repaired {fast hold}]]
 
 # Legalize the new and resized cells only
 set locked {}

@@ -1,9 +1,10 @@
 Timing ECO on the routed database of route-2
 ============================================
 
-Run ``eco-1`` is the new ECO stage (flow/eco.tcl) on a copy of the routed
-database of ``route-2``, on 4 threads, followed by flow/finish.tcl and
-``signoff run --only slack,clocks,electrical`` on its final database.
+Runs ``eco-1`` and ``eco-2`` are the new ECO stage (flow/eco.tcl) on a
+copy of the routed database of ``route-2``, on 4 threads, each followed by
+flow/finish.tcl, ``make check-slice`` and ``signoff run`` of the slack and
+electrical groups (``eco-1`` also of clocks) on its final database.
 
 Cause
 -----
@@ -18,81 +19,106 @@ Fix
 ---
 
 The stage reads the SPEF of the routed database at both corners, repairs
-electrical violations, setup at SS and then hold at SS and FF with a margin
-of 10 ps, and legalizes with every unchanged cell locked, so only new and
-resized cells move. The nets whose pins changed or moved lose their wires
-and are routed again by the incremental global route and the detailed
-router. The stage stops on router markers, unrouted nets or unplaced cells.
+electrical violations, then setup at SS, then hold at SS and FF with a
+margin of 10 ps. It legalizes with every unchanged cell locked, so only new
+and resized cells move. The nets whose pins changed or moved lose their
+wires and are routed again by the incremental global route and the
+detailed router. The stage stops on router markers, unrouted nets or
+unplaced cells.
 
 Extraction rewrites every wire of the database and drops the router's
-patches (in a trial, the DEF written after extraction held 1,723 RECT
-statements where the routed database's held 162,047, and half its size),
-so the stage extracts in a separate OpenROAD
-session, once on route.odb and once on the routed result, and only reads
-the SPEF in the session that routes. Its before and after figures match
-the final report of finish.tcl to 0.1 ps.
+patches. In a trial, the DEF written after extraction held 1,723 RECT
+statements where the routed database's held 162,047, at half the size.
+The stage therefore extracts in a separate OpenROAD session, once on
+route.odb and once on the routed result, and only reads the SPEF in the
+session that routes. Its figures before and after match the final
+report of finish.tcl to 0.1 ps.
+
+In ``eco-1`` setup repair closed the pager's walk select by swapping 109
+cells to a faster flavor and reported +0.3 ps. Hold repair then added its
+buffers, three of them on the sampler's select paths (one on the output of
+``u_sampler.sampler_select[1]``, which feeds a tree of about 200 loads),
+and used the setup slack there down to zero on estimated wires. Once
+routed, those paths missed by up to 24.6 ps. For ``eco-2`` hold repair
+keeps 20 ps of setup slack, and a second setup pass that removes no
+buffer aims 10 ps high. It reported +10.4 ps before routing and came to
+-14.4 ps after, so the estimate on the new nets is still about 25 ps
+optimistic.
+
+A first attempt at ``eco-2`` also gave repair_design the routed
+parasitics (``est::set_parasitics_src detailed_routing``), since it
+found only 71 of the 113 slew violations that the routed report shows.
+It stopped at once::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire10357/Y' and net 'net10330' at grid (29355, 127965): found route to 1 pins, expected 15
+
+That line was taken out again, and the slew misses below remain.
 
 Result
 ------
 
-============================== ================ ================
-Figure                         route-2          eco-1
-============================== ================ ================
-setup WNS at SS (ps)           -81.3            -24.6
-setup TNS at SS (ns)           -3.05            -0.37
-failing setup endpoints        197              48
-worst hold SS / FF (ps)        0.8 / -31.1      23.7 / 8.1
-hold at SS, TT and FF          fails at TT, FF  passes in every mode
-slew over 320 ps at SS         113 pins, 0.49 ns 56 pins, 0.42 ns
-capacitance                    1 pin            passes
-clk port skew at SS (ps)       87.9             87.5
-clock slew at TT (ps)          134.5            138.4
-cells inserted / resized       \-               660 / 121
-nets routed again              \-               1,588
-router markers                 0                0
-============================== ================ ================
+============================== ================= ================= =================
+Figure                         route-2           eco-1             eco-2
+============================== ================= ================= =================
+setup WNS at SS (ps)           -81.3             -24.6             -14.4
+setup TNS at SS (ns)           -3.05             -0.37             -0.04
+failing setup endpoints        197               48                6
+worst hold (ps)                -31.1 at FF       9.3               7.9
+hold in every mode             fails at TT, FF   passes            passes
+slew over 320 ps at SS         113 pins, 0.49 ns 56 pins, 0.42 ns  59 pins, 0.43 ns
+capacitance                    1 pin over        passes            passes
+clk port skew at SS (ps)       87.9              87.5              not run
+clock slew at TT (ps)          134.5             138.4             not run
+cells inserted / resized       \-                660 / 121         660 / 187
+nets routed again              \-                1,588             1,736
+router markers                 0                 0                 0
+slice registers moved          0                 0                 0
+stage time (min)               \-                28                27
+============================== ================= ================= =================
 
-The WNS, TNS and hold figures are sign-off's. The stage took 28 minutes:
-extraction 1.5 minutes, reading the SPEF and the report 1 minute, repair
-and legalization about 9 minutes, detailed route 14.5 minutes, and the
-second extraction and report 2 minutes.
+Setup, hold, slew and capacitance are sign-off's figures. The inserted
+cells are counted in the database: in ``eco-2``, 637 hold buffers (the
+repair's own line says 573), 22 wire buffers and one slew buffer. The
+stage's time in ``eco-2`` was 1.2 minutes for the first extraction, 0.8
+for reading the SPEF and the report, 8.5 for the snapshots, repair,
+legalization and incremental global route, 14 for the detailed route and
+2 for the second extraction and the report.
 
-From the stage's log::
+From the stage's log (``eco-2``)::
 
   eco_before slow: setup wns -81.3 tns -2612.1, hold wns 0.0 tns 0.0, worst slack setup -81.3 hold 0.8 ps
   eco_before fast: setup wns 0.0 tns 0.0, hold wns -31.1 tns -337.5, worst slack setup 107.9 hold -31.1 ps
   [INFO RSZ-0051] Resized 116 instances: 7 up, 0 up match, 0 down, 109 VT
-  [INFO RSZ-0032] Inserted 503 hold buffers.
-  eco: 660 cells inserted, 121 resized, 0 removed
-  eco: 1588 nets to route again
+  [INFO RSZ-0032] Inserted 573 hold buffers.
+  [INFO RSZ-0051] Resized 70 instances: 9 up, 0 up match, 0 down, 61 VT
+  eco: estimated after repair, setup 10.4 ps at SS, hold 25.0 ps at SS and 8.2 ps at FF
+  eco: 660 cells inserted, 187 resized, 0 removed
+  eco: 1736 nets to route again
       Completing 100% with 0 violations.
-  eco slow: setup wns -24.6 tns -323.6, hold wns 0.0 tns 0.0, worst slack setup -24.6 hold 23.7 ps
-  eco fast: setup wns 0.0 tns 0.0, hold wns 0.0 tns 0.0, worst slack setup 171.9 hold 8.1 ps
+  eco slow: setup wns -14.4 tns -36.3, hold wns 0.0 tns 0.0, worst slack setup -14.4 hold 23.7 ps
+  eco fast: setup wns 0.0 tns 0.0, hold wns 0.0 tns 0.0, worst slack setup 175.3 hold 7.9 ps
 
 And from sign-off::
 
-  fail setup/func/SS: -0.024621 ns (at least 0), u_sampler.sampler_select[1]$_SDFFE_PN0P_/QN to u_sampler.walk_cameras_q[172]$_DFF_P_/D; 48 of 26695 endpoints miss, by 0.3714 ns in all
-  fail slew/func/SS: 56 pins over; worst _082003_/B 0.4206 ns (at most 0.32), u_through_bus.out_data[152]$_DFF_P_/D 0.3705 ns (at most 0.32)
-  fail pending/hold/*: nothing fails under the pending row pqs:slack:hold/*: remove the row
+  fail setup/func/SS: -0.014361 ns (at least 0), u_sampler.sampler_select[1]$_SDFFE_PN0P_/QN to u_sampler.sample_d_q[0]$_DFFE_PP_/D; 6 of 26695 endpoints miss, by 0.03817 ns in all
+  fail slew/func/SS: 59 pins over; worst _082003_/B 0.426 ns (at most 0.32), u_through_bus.out_data[152]$_DFF_P_/D 0.3707 ns (at most 0.32)
+  figures: period_ns=0.889 setup_slack_ns=-0.014361 hold_slack_ns=0.007891
 
-Setup repair closed the pager's walk select by swapping 109 cells to a
-faster flavor, and reported +0.3 ps. Hold repair then put 503 buffers in,
-three of them on the sampler's select paths (one on the output of
-``u_sampler.sampler_select[1]``, which feeds a tree of 200 loads), and used
-the setup slack there down to zero on estimated wires. After routing,
-those paths miss by up to 24.6 ps. repair_design saw 71 slew violations
-where the routed report shows 114, because it judged the routed nets by
-placement estimates (repair_timing switches to the routed parasitics by
-itself, repair_design does not), so ``_082003_/B`` stayed at 0.42 ns.
-
+The worst setup path of ``eco-2`` ends at ``u_sampler.sample_d_q[0]``.
 The clock tree is untouched, so port skew and clock slew stay where
-``route-2`` left them. ``make check-slice`` on the final database passes
-(2,626 registers, none moved).
+``route-2`` left them (``eco-1``). repair_design still judges the routed
+nets by its own estimates, so ``_082003_/B``, driven by a register over a
+long wire, stays at 0.42 ns.
 
 What was not checked
 --------------------
 
-Only the slack, clocks and electrical groups of sign-off ran. DRC, LVS,
-routing, IR drop, the GDS and the scan shift simulation were not run on
-this database, and the new hold buffers on the scan paths were not
-simulated.
+Only the slack, electrical and (for ``eco-1``) clocks groups of sign-off
+ran. DRC, LVS, the routing and antenna checks, IR drop, the GDS and the
+scan shift simulation were not run on these databases, and the new hold
+buffers on the scan paths were not simulated. The stage's own failure
+checks (router markers, unrouted nets, unplaced cells) and its rerun on
+DRT-1231 have not been seen on a bad input; DRT-1231 did not occur, and
+the rerun reads the net from the message's pin name, whose form was not
+seen either. The stage did stop, as it should, on the RSZ-0074 error
+above.
