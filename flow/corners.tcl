@@ -27,8 +27,9 @@ proc restrict_cells {} {
 # The platform's *xp* ban also bars the HB delay cells. With plain buffers
 # alone, hold repair after the tree took 10,632 buffers, mostly on scan
 # links; with HB1 to HB4 it took 3,295 (runs/cts_trials.rst). The ban
-# stands for every other step, so the inserted delay cells are never
-# resized.
+# stands for every other step, which then picks no new delay cell, but a
+# later setup repair may still resize a delay cell into a buffer, so hold
+# repair comes after setup repair in every stage.
 proc repair_hold {args} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   set status [catch {repair_timing -hold {*}$args} message]

@@ -68,6 +68,11 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
+# Without obstruction awareness the builder drops some of its buffers inside
+# the SRAMs. Legalize them now, so that the SRAM hookup and the repair see
+# where they will stay.
+detailed_placement
+
 # Leaf nets of the ungated clk tree
 # A leaf net is driven by a tree buffer and reaches flop clock pins directly.
 # The walk stops at the clock gates, since an SRAM must not be gated.

@@ -81,3 +81,29 @@ in place of 10,955, setup met at the tree stage, and clk at SS from 323.5 to
 entries keep the earliest registers (318.4 ps before repair) and the
 configuration gates the latest (418.6 ps). Which of them sit on port paths,
 and by how much the routed tree moves them, the next full run shows.
+
+After the design review
+-----------------------
+
+The review of these changes (doc/design_review.rst, T1 and T2) found the
+SRAM clock pins landing after most registers and 58 tree cells left inside
+the SRAMs until the legalization after repair. Trial ``cts-r3`` ran the tree
+stage on route-3's detailed placement with a legalization right after the
+tree build, and with each SRAM pin that still came after the median register
+moved one level up the tree:
+
+=========================== ================ ================
+Figure at SS                route-3 (as run) cts-r3
+=========================== ================ ================
+SRAM clock pins             406.7 to 429.6   385.2 to 425.4
+ungated registers           359.5 to 412.0   359.5 to 435.0
+all registers, 5% to 95%    357.0 to 417.6   357.0 to 418.4
+setup after repair          -24.4 ps         -24.4 ps
+hold buffers                6,064            6,231
+=========================== ================ ================
+
+Moving the SRAM pins up put two SRAMs on each of three level-6 nets, and
+their load made those subtrees' registers late by up to 23 ps, so the move
+is not in the flow. The legalization right after the tree is, since the
+repair then times the buffers where they stay. The SRAM clocks remain later
+than the plan intends (T1 stays open).
