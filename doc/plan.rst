@@ -521,8 +521,10 @@ M1, M2      0.018 um rails                0.54 um  V1 along the rail
 =========== ============================= ======== ===========================
 
 The two nets' straps run in pairs 2 um apart on M8 and M9. The first M8 pair
-starts 0.86 um above the core's lower edge, which puts a strap of each net
-within 0.6 um of both the lower and the upper core edge. M8 straps stay
+starts 0.86 um above the core's lower edge, which puts an M8 strap within
+0.6 um of each core edge, one net's at the lower edge and the other's at the
+upper. The other net's nearest strap is then 3.16 um in, which costs about
+0.5 mV at the edge rows. M8 straps stay
 under 0.64 um, because each M5 to M8 stack leaves an M6 pad as tall as the
 M8 strap is wide (M6.W.2). M5 straps over an SRAM stay under the 0.48 um
 that M5.W.2 allows. The stacks from the SRAM straps land on the same M8

@@ -41,8 +41,8 @@ set rail_width 0.018
 # the rails in the bank channels too.
 set strap_width {M5 0.12 M8 0.6 M9 1.6}
 set strap_pitch {M5 5.4 M8 10.8 M9 10.8}
-# The M8 offset puts a strap of each net within 0.6 um of the top and bottom
-# core edges, so no rail end hangs from M5 alone.
+# The M8 offset puts a strap within 0.6 um of each core edge, one net at
+# the bottom and the other at the top, and the other net 3.16 um in.
 set strap_offset {M5 0.3 M8 0.86 M9 4.0}
 # SRAM straps stay under the 0.48 um that M5.W.2 allows.
 set sram_strap_width 0.408
