@@ -96,21 +96,44 @@ if {$electrical > 0} {
 
 # Hold repair spends setup slack on wires that it only estimates. On
 # route-2 three of its buffers on the sampler's select paths cost 25 ps of
-# setup once routed, so it keeps 20 ps of setup here, and a second setup
-# pass that removes no buffer aims 10 ps high.
+# setup once routed, and the new nets still read 25 ps better before
+# routing than after. Hold repair keeps 30 ps of setup here, and a second
+# setup pass that removes no buffer aims 30 ps high.
 repair_timing -setup -setup_margin 0 -max_buffer_percent 1 -max_utilization 75 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 2 -max_utilization 75 -verbose
+repair_timing -setup -setup_margin 30 -skip_buffer_removal -max_buffer_percent 1 -max_utilization 75 -verbose
+
+# The faster cells of the second setup pass take hold slack at FF again.
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 2 -max_utilization 75 -verbose
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 1 -max_utilization 75 -verbose
 set repaired [worst_slacks]
 puts [format "eco: estimated after repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [dict get $repaired {slow setup}] [dict get $repaired {slow hold}] [dict get $repaired {fast hold}]]
 
 # Legalize the new and resized cells only
+# A resized slice register is FIRM and keeps its site, so the cells that it
+# now overlaps are left free to move as well.
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  dict lappend grown [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  set overlapped 0
+  if {[dict exists $grown [$box yMin]]} {
+    foreach span [dict get $grown [$box yMin]] {
+      lassign $span x_min x_max
+      if {[$box xMin] < $x_max && [$box xMax] > $x_min} { set overlapped 1 }
+    }
+  }
+  if {$overlapped} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -1,10 +1,12 @@
 Timing ECO on the routed database of route-2
 ============================================
 
-Runs ``eco-1`` and ``eco-2`` are the new ECO stage (flow/eco.tcl) on a
-copy of the routed database of ``route-2``, on 4 threads, each followed by
-flow/finish.tcl, ``make check-slice`` and ``signoff run`` of the slack and
-electrical groups (``eco-1`` also of clocks) on its final database.
+Runs ``eco-1`` to ``eco-4`` are the new ECO stage (flow/eco.tcl) on a
+copy of the routed database of ``route-2``, on 4 threads. ``eco-1`` and
+``eco-2`` were each followed by flow/finish.tcl, ``make check-slice`` and
+``signoff run`` of the slack and electrical groups (``eco-1`` also of
+clocks) on the final database. ``eco-4`` has the stage's own figures and
+the slice check only.
 
 Cause
 -----
@@ -54,29 +56,50 @@ It stopped at once::
 
 That line was taken out again, and the slew misses below remain.
 
+``eco-3`` aimed higher, with hold repair keeping 30 ps of setup and the
+second setup pass aiming 30 ps high. That pass resized 288 cells, took the
+estimated hold at FF to -12.8 ps, and upsized three slice registers of
+lane 0 (``lerp_z_q[2]`` to ``[4]``, to SDFHx4). Those are FIRM and their
+locked neighbors could not move, so the stage stopped at the placement
+check::
+
+  gen_lane\[0\].u_lane.lerp_z_q\[2\]$_DFF_P_ (SDFHx4_ASAP7_75t_SL) overlaps _103746_ (OA211x2_ASAP7_75t_R)
+  [ERROR DPL-0033] detailed placement checks failed.
+
+``eco-4`` keeps those margins, adds a last hold pass that keeps 20 ps of
+setup, and leaves unlocked every cell that a resized cell now overlaps,
+so the FIRM slice registers keep their sites and their neighbors move.
+It estimated +30.1 ps of setup and +10.0 ps of hold at FF before routing,
+and came to -3.3 ps and +4.6 ps after, on one failing endpoint
+(``u_sampler.sample_d_q[0]``).
+
 Result
 ------
 
-============================== ================= ================= =================
-Figure                         route-2           eco-1             eco-2
-============================== ================= ================= =================
-setup WNS at SS (ps)           -81.3             -24.6             -14.4
-setup TNS at SS (ns)           -3.05             -0.37             -0.04
-failing setup endpoints        197               48                6
-worst hold (ps)                -31.1 at FF       9.3               7.9
-hold in every mode             fails at TT, FF   passes            passes
-slew over 320 ps at SS         113 pins, 0.49 ns 56 pins, 0.42 ns  59 pins, 0.43 ns
-capacitance                    1 pin over        passes            passes
-clk port skew at SS (ps)       87.9              87.5              not run
-clock slew at TT (ps)          134.5             138.4             not run
-cells inserted / resized       \-                660 / 121         660 / 187
-nets routed again              \-                1,588             1,736
-router markers                 0                 0                 0
-slice registers moved          0                 0                 0
-stage time (min)               \-                28                27
-============================== ================= ================= =================
+============================== ================= ================= ================= =================
+Figure                         route-2           eco-1             eco-2             eco-4 (stage)
+============================== ================= ================= ================= =================
+setup WNS at SS (ps)           -81.3             -24.6             -14.4             -3.3
+setup TNS at SS (ns)           -3.05             -0.37             -0.04             -0.003
+failing setup endpoints        197               48                6                 1
+worst hold (ps)                -31.1 at FF       9.3               7.9               4.6 at FF
+hold in every mode             fails at TT, FF   passes            passes            not run
+slew over 320 ps at SS         113 pins, 0.49 ns 56 pins, 0.42 ns  59 pins, 0.43 ns  not run
+capacitance                    1 pin over        passes            passes            not run
+clk port skew at SS (ps)       87.9              87.5              not run           not run
+clock slew at TT (ps)          134.5             138.4             not run           not run
+cells inserted / resized       \-                660 / 121         660 / 187         680 / 377
+nets routed again              \-                1,588             1,736             2,314
+router markers                 0                 0                 0                 0
+slice registers moved          0                 0                 0                 0
+stage time (min)               \-                28                27                41
+============================== ================= ================= ================= =================
 
-Setup, hold, slew and capacitance are sign-off's figures. The inserted
+Setup, hold, slew and capacitance are sign-off's figures, except for
+``eco-4``, whose figures come from the stage's own report on its own
+extraction (in ``eco-1`` and ``eco-2`` these matched sign-off's setup to
+0.1 ps and its hold to 1.2 ps). The detailed route of ``eco-4`` took 22
+minutes. The inserted
 cells are counted in the database: in ``eco-2``, 637 hold buffers (the
 repair's own line says 573), 22 wire buffers and one slew buffer. The
 stage's time in ``eco-2`` was 1.2 minutes for the first extraction, 0.8
@@ -114,11 +137,11 @@ What was not checked
 --------------------
 
 Only the slack, electrical and (for ``eco-1``) clocks groups of sign-off
-ran. DRC, LVS, the routing and antenna checks, IR drop, the GDS and the
+ran, and none of it on ``eco-4``. DRC, LVS, the routing and antenna checks, IR drop, the GDS and the
 scan shift simulation were not run on these databases, and the new hold
 buffers on the scan paths were not simulated. The stage's own failure
 checks (router markers, unrouted nets, unplaced cells) and its rerun on
 DRT-1231 have not been seen on a bad input; DRT-1231 did not occur, and
 the rerun reads the net from the message's pin name, whose form was not
-seen either. The stage did stop, as it should, on the RSZ-0074 error
-above.
+seen either. The stage did stop, as it should, on the RSZ-0074 error and
+the DPL-0033 placement check above.
