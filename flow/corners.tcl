@@ -63,6 +63,13 @@ proc read_built_constraints {} {
   set_clock_wire_rc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+
+  # Test modes time the reset ports as synchronous inputs from the mean
+  # arrival, while the functional SDC drops their hold check. route-3 missed
+  # that hold by 24 ps at the first synchronizer stage, so repair sees it.
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+  unset_path_exceptions -hold -from [get_ports {rst_n hresetn}]
 }
 
 # Setup and hold at both corners in the committed functional SDC, and the
