@@ -22,3 +22,4 @@ cts-h2,f64327d,clock tree (trial),2,,-0.7,,0.0,,,,runs/cts_trials.rst
 pdn-1,f7d6bf2,power grid on route-2 database (ir; grid DRC and first global route),2,99281,,,,0,0,,runs/pdn_1.rst
 cts-o1f,3489bef,clock tree (trial),2,,0.2,,0.0,,,,runs/cts_trials.rst
 cts-r3,ee0de6a,clock tree (trial on route-3 placement),2,,-24.4,-71.1,0.0,,,,runs/cts_trials.rst
+route-3,b6e4915,clean make signoff: GDS and whole sign-off,2,91656,-38.7,-302.2,-24.1,0,0,13252,runs/route_3.rst
