@@ -6,10 +6,12 @@ LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
-how far it is closed. Its figures come from ``route-2``, the second pass
-through every stage to GDS (RTL of 3b56ffb, flow of 3a5e90b), and each one
-names its run. The run records in ``runs/`` give the tool lines behind
-them.
+how far it is closed. Its figures come from ``route-3``, one
+``make signoff`` from a clean clone of commit b6e4915 (RTL frozen at
+3b56ffb), and each one names its run. Where a decision was taken on an
+earlier run, that run is named with it. The run records in ``runs/`` give
+the tool lines behind every figure, and runs/route_3.rst is the record of
+the reference run.
 
 Synthesis and size
 ------------------
@@ -18,8 +20,10 @@ Synthesis maps at the slow corner with LVT first, then RVT and SLVT, an
 empty adder map and ABC left out (``-noabc``). DFFHQx4 is barred because it
 has no scan twin. LANES = 2 gave the count nearest the planned 52,000
 cells, and every allowed value was well over it (``synth-l2``,
-``synth-l4``, ``synth-l8``). ``route-2`` synthesized to 81,129 cells and
-had 99,281 after routing. The locked ceiling is 104,000.
+``synth-l4``, ``synth-l8``, runs/synth_lanes.rst). ``route-3`` synthesized
+to 81,139 cells (81,129 as sign-off counts them) and had 91,656 after
+routing, against 99,281 in ``route-2``, mostly because the tree stage
+needed fewer hold buffers. The locked ceiling is 104,000.
 
 Floorplan and pins
 ------------------
@@ -49,19 +53,43 @@ Power grid and drop
 -------------------
 
 The M1 and M2 rails are joined by M5 straps (0.12 um at 5.4 um) to an M8
-and M9 mesh (0.6 um at 10.8 um on M8, 1.6 um at 21.6 um on M9), and the M9
-straps are the block's supply pins. M6 and M7 carry only the landing pads
-of the M5 to M8 stacks. The SRAMs' M4 supply stripes are crossed by M5
-straps every 8 um that rise to M8 in a few stacks, so M6 over the bank
-block stays free for signals. The via arrays of the stacks take cut pitches
-that keep the V6 and V8 cuts at the kit's spacing.
+and M9 mesh, and the M9 straps are the block's supply pins. M9 carries
+1.6 um straps at 10.8 um, 19 a net. M8 carries 0.6 um straps at 10.8 um in
+pairs, the first pair 0.86 um above the core's lower edge, so that one
+net's strap runs within 0.6 um of each core edge (VSS at the lower edge,
+VDD at the upper). M6 and M7 carry only the landing pads of the M5 to M8
+stacks. Over each SRAM, 0.408 um M5 straps at 4.0 um cross the SRAM's M4
+supply stripes and rise to M8 in stacks of 40 cuts a level, on the same M8
+rows as the core stacks, so M6 over the bank block stays free for signals.
+The plan (Power grid) derives these sizes.
 
-In ``route-1`` the grid had 1.6 um M8 straps at 21.6 um and M5 straps at
-10.8 um. The stacks under the wide M8 straps broke M6.W.2 and V7.M7.EN.1,
-and the drop was 3.13% on VDD and 4.72% on VSS. ``route-2`` took the
-narrower, denser M8 straps and halved the M5 pitch, which cleared DRC and
-brought the drop to 2.42% and 2.75%. That is still over the 2% of the
-specification, before any share for the top.
+The grid went through three versions, each decided on a measured drop:
+
+=================== ==================================== ===============
+Run                 Grid                                 VDD, VSS
+=================== ==================================== ===============
+``route-1``         M8 1.6 um at 21.6 um, M5 at 10.8 um  3.13%, 4.72%
+``route-2``         M8 0.6 um at 10.8 um, M9 at 21.6 um  2.42%, 2.75%
+``pdn-1``           this grid on route-2's database      0.99%, 1.06%
+``route-3``         this grid, full run                  1.07%, 0.97%
+=================== ==================================== ===============
+
+The wide M8 straps of ``route-1`` broke M6.W.2 and V7.M7.EN.1 through
+their stacks. ``route-2``'s grid cleared DRC but left no VDD M8 strap in
+the top 8.2 um of the core and gave the weight SRAM a single 0.12 um strap
+of each net, which set its two worst places (runs/route_1.rst,
+runs/route_2.rst and runs/pdn_1.rst). ``pdn-1`` built the derived grid on
+route-2's routed database and judged it by sign-off's drop check before
+any full run.
+
+In ``route-3`` sign-off measured 7.48 mV (1.07%) on VDD, at a port
+buffer near the north pins (124.7, 162.8 um), and 6.82 mV (0.97%) on VSS,
+at a hold cell at the top of the west bank channel (88.6, 162.5 um), at
+88.1 mW on the workload. Both are inside the specification's 2%, and the
+``ir`` group passes. The SRAM power is the view's own plus 3 mW each, so
+both figures are estimates. DRC passes in sign-off's 80 windows of
+``route-3``, and the detailed route left no marker under the wider SRAM
+straps along the north pins (design review, T13 and T15).
 
 Scan
 ----
@@ -71,9 +99,9 @@ same drive and flavour, since OpenROAD's own scan replacement crashes on
 this kit. After global placement, a second script stitches the flops by
 location into 27 chains, one clock domain a chain, keeping each
 synchronizer's two stages together so that no chain ends on a first stage.
-``route-2`` has 25 chains of 494 flops, one of 478 and the hclk chain of
-68, 12,896 flops in all, and the scan shift simulation passes through every
-chain (``make scan-shift``).
+``route-3`` has 25 chains of 494 flops, one of 478 and the hclk chain of
+68, 12,896 flops in all, and the scan shift simulation passes through
+every chain with 6,928 bits compared (``make scan-shift``).
 
 Slice placement
 ---------------
@@ -85,91 +113,172 @@ west and east edges. Every such register is FIRM, and its site is kept for
 the check after routing. Each stage-one flop drives its hop across the die
 through an INVx8 placed beside it. Repair adds repeaters where a hop needs
 them, because the unbuffered hops of ``route-1`` reached 0.81 ns of slew.
-After routing and every repair in ``route-2``, none of the 2,626 slice
-registers is more than one row from its site (``make check-slice``).
+After routing, the ECO and every repair in ``route-3``, none of the 2,626
+slice registers has moved from its site (``make check-slice``).
 
 Placement and repair
 --------------------
 
 Global placement is timing and routability driven at a target density of
 0.62. Before repair in detailed placement, every port that switches gets a
-buffer beside its pin (BUFx4 in LVT from the flow of c8e5c8f on, HB3xp67 in
-``route-2``). The front-end timing changes of the RTL took setup at
-placement from -274.7 ps (``place-1``) to -33.9 ps (``place-3``), with
-ideal clocks.
+buffer beside its pin. ``route-3`` is the first full run with BUFx4 in LVT
+there, in place of the HB3xp67 of ``route-2``, and its capacitance check
+passes where ``route-2`` had one pin over. The front-end timing changes of
+the RTL took setup at placement from -274.7 ps (``place-1``) to -33.9 ps
+(``place-3``), with ideal clocks.
 
 Clock tree
 ----------
 
-The clk and hclk trees are built with the clock wires estimated on M5 and
-with no non-default rule on the root nets, because repair after the tree
-can stop with ODB-0445 otherwise. The SRAM clock pins are taken off clk
-before the tree is built and hung afterwards on the ungated leaf with the
-earliest clock within 30 um, so each bank read starts early. Setup and hold
-are then repaired at SS and FF together, hold with 15 ps of margin.
+clk reaches 12,828 registers and 10 SRAMs, 9,278 of the registers behind
+one of 193 clock gates. The tree is built with the clock wires estimated on
+M5 and with no non-default rule on the root nets, because repair after the
+tree can stop with ODB-0445 otherwise. Three changes over ``route-2``'s
+stage were decided in the trials on route-2's placement
+(runs/cts_trials.rst):
 
-The tree builder puts the 193 clock gates on a branch of their own, and the
-gated registers then land late. In ``route-2`` clk reaches the registers
-from 362 to 549 ps at SS, a skew of 187.2 ps at SS and 128.0 ps at FF
-(``make check-clocks``), and hold repair added 10,955 buffers after the
-tree. This spread sets most of what still fails at sign-off.
+- Each gate is moved to the centroid of its registers and sized from
+  ICGx1 to ICGx2 before the tree is built. Synthesis leaves a gate beside
+  its enable logic, which can be 20 um from its registers.
+- The tree is built without obstruction awareness. With it, the branch to
+  the refill registers along the bank block ran round the banks and came
+  53 ps late in ``route-2``.
+- Hold repair after the tree and at global route may use the HB1 to HB4
+  delay cells, which the platform bars elsewhere, so that a scan link
+  takes about one cell instead of three or four buffers.
+
+In ``route-3`` the stage moved all 193 gates, and hold repair inserted
+6,064 cells by its own count, against 10,955 in ``route-2``. The design
+review notes that the database can hold more hold cells than the repair's
+line reports (T4). The stage ended at -24.4 ps of setup at SS and met hold
+at SS and FF. The SRAM clock pins are taken off clk before the tree and
+hung afterwards on the ungated leaf with the earliest clock within 30 um,
+to give each bank read an early start. The pins still land late, at 406.7
+to 429.6 ps at SS against a register median of 395.6 ps at the tree stage
+of ``route-3`` (T1, open).
+
+The spread of the routed tree is about what ``route-2``'s was. On the final
+database of ``route-3``, clk reaches the registers from 354.0 to 543.1 ps
+at SS, a skew of 189.0 ps, and from 205.2 to 343.7 ps at FF, a skew of
+138.6 ps (``make check-clocks``), against 187.2 and 128.0 ps in
+``route-2``. Clock-pin slew at TT now passes at 57.9 ps.
+
+The group that matters for the ports is the through-bus stage one. The
+builder balances each gate from its own estimate of the gate's subtree, and
+it left the stage-one gate's 512 registers at 355 ps at the tree stage,
+against a median of 396 ps. Routed and extracted, they arrive at 339.5 to
+343.7 ps at SS, 47 to 51 ps before the 390.2 ps mean of the port registers,
+while stage two sits at 385.4 ps. They are most of the 515 port registers
+over the 44.5 ps limit (runs/route_3.rst, Causes of what is left). Since
+``route-3`` the ECO stage delays every gated group that arrives more than
+25 ps before the mean with BUFx2 cells ahead of the gate's clock pin, and
+the tree stage legalizes the tree right after building it (T2). Neither
+has been through a full run yet.
 
 Routing
 -------
 
 Global route runs on M2 to M7 with a layer adjustment of 0.25, and repairs
 timing again on its parasitics, with hold buffers capped at 5% of the
-cells. It ended with no overflow in ``route-2`` (58 minutes with repair).
-In ``route-1`` about half of the 513 through-bus hops crossed the bank
-block on M6, and the rest routed around it. Detailed route took 25 minutes
-and left no markers. The four spacing markers of ``route-1``, between the
-abutting bank rows, went away with the 2.016 um gap. Filler cells, the
-final database, extraction with the platform's single rule set, and the GDS
-follow. The kit has no antenna rules.
+cells. In ``route-3`` it ended with no overflow and 926,597 um of wire in
+21 minutes, leaving -50.8 ps of setup at SS and -21.4 ps of hold at FF for
+the ECO stage. Detailed route took 29 minutes and left no markers. In
+``route-1`` about half of the 513 through-bus hops crossed the bank block
+on M6 and the rest routed around it, and its four spacing markers between
+the abutting bank rows went away with the 2.016 um gap. Filler cells, the
+final database, extraction with the platform's single rule set, and the
+GDS follow. The kit has no antenna rules.
 
 ECO stage
 ---------
 
-No ECO has been run on ``route-2``. The final figures will come from the
-next full run and its ECO stage, and the table below keeps a column for
-them.
+The misses left on the routed database are small and local, and a pass
+from the tree on takes about two hours, so they are repaired on the routed
+database itself (runs/eco_1.rst). The ECO stage extracts the routed
+database in a separate OpenROAD session, because extraction rewrites every
+wire and drops the router's patches, and then reads that SPEF at both
+corners. It repairs electrical violations, setup at SS, and hold at SS and
+FF, legalizes with every unchanged cell locked, and routes the changed nets
+again with the incremental global route and the detailed router. It stops
+on router markers, unrouted nets or unplaced cells.
+
+``route-3`` ran the stage with its first settings (``eco-1``, commit
+b6e4915). The stage's own report on its extractions:
+
+=========================== ========== ==========
+Figure                      Before     After
+=========================== ========== ==========
+setup WNS at SS             -68.6 ps   -38.7 ps
+setup TNS at SS             -2.72 ns   -0.30 ns
+hold WNS at FF              -27.6 ps   9.7 ps
+hold WNS at SS              9.0 ps     25.7 ps
+=========================== ========== ==========
+
+It inserted 163 cells, resized 45, routed 455 nets again and left no router
+markers, in 23 minutes. Functional hold then passed at SS, TT and FF in
+sign-off. Setup repair was allowed buffers for 1% of the cells, and hold
+repair still used plain buffers under a 2% cap (design review, T7). The
+later settings, with hold repair keeping 30 ps of setup and a second setup
+pass aiming 30 ps high, came to -3.3 ps on route-2's database (``eco-4``)
+and are not in ``route-3``.
 
 Sign-off against the targets
 ----------------------------
 
-Every figure of ``route-2`` below is from the whole ``signoff run`` on that
-database or from our own checks on it. The SRAM views are typical only, so
-every timing figure is an estimate.
+Every figure below is from the whole ``signoff run`` on the named run's
+final database or from our own checks on it. The SRAM views are typical
+only, so every timing figure is an estimate.
 
-=============================== =================== ======================== ============
-Target                          Specification       ``route-2``              Final run
-=============================== =================== ======================== ============
-setup at SS, func               no negative slack   -81.3 ps, TNS -3.05 ns   not run
-hold at SS, TT, FF              no negative slack   pass, -20.6 ps, -31.1 ps not run
-port skew at SS                 44.5 ps             87.9 ps                  not run
-clock-pin slew at TT            60 ps               134.5 ps                 not run
-slew and capacitance            Liberty and SDC     113 and 1 pins over      not run
-static IR drop, VDD and VSS     2%                  2.42%, 2.75%             not run
-DRC, routing, LVS               clean               pass                     not run
-SLVT share                      at most 28%         4.50%                    not run
-slice registers moved           none                none of 2,626            not run
-scan chains                     at most 500 flops   27, at most 494          not run
-cells after routing             about 52,000        99,281                   not run
-power on the workload           figure only         89.0 mW                  not run
-=============================== =================== ======================== ============
+=============================== =================== ======================== ==========================
+Target                          Specification       ``route-2``              ``route-3`` (final run)
+=============================== =================== ======================== ==========================
+setup at SS, func               no negative slack   -81.3 ps, TNS -3.05 ns   -38.7 ps, TNS -0.30 ns
+hold at SS, TT, FF, func        no negative slack   pass, -20.6 ps, -31.1 ps pass, pass, pass
+hold at SS, TT, FF, test modes  no negative slack   within the hold miss     -24.1, -18.8, -12.8 ps
+port skew at SS                 44.5 ps             87.9 ps                  82.0 ps, 515 registers
+clock-pin slew at TT            60 ps               134.5 ps                 57.9 ps
+slew and capacitance            Liberty and SDC     113 and 1 pins over      36 and 0 pins over
+static IR drop, VDD and VSS     2%                  2.42%, 2.75%             1.07%, 0.97%
+DRC, routing, LVS               clean               pass                     pass
+SLVT share                      at most 28%         4.50%                    4.97%
+slice registers moved           none                none of 2,626            none of 2,626
+scan chains                     at most 500 flops   27, at most 494          27, at most 494
+cells after routing             about 52,000        99,281                   91,656
+power on the workload           figure only         89.0 mW                  88.1 mW
+=============================== =================== ======================== ==========================
 
-Against ``route-1``, setup went from -137.3 to -81.3 ps, the worst hold
-from -93.9 to -31.1 ps, port skew from 91.4 to 87.9 ps, clock-pin slew from
-161.2 to 134.5 ps, the slew misses from 487 to 113 pins and the DRC markers
-from 89 to none, while the cells after routing rose from 97,067 to 99,281.
+Against ``route-1``, ``route-2`` had taken setup from -137.3 to -81.3 ps,
+the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 
 Open items
 ----------
 
-The block is not signed off. Setup, hold, port skew and clock slew wait on
-a tree that balances the gated branches against the ungated ones. The
-remaining slew and capacitance misses sit behind the HB3xp67 port buffers
-of ``route-2``, which the flow now replaces with BUFx4. The static drop is
-over 2% on both rails, and its split between the block and the top is not
-set. No ECO has been run. Each miss stands in the pending list with its
-figure.
+``route-3`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
+checks passing and four failing: slack, clocks, electrical and record. No
+pending row covers these misses, so each shows as a failure. Their causes,
+from runs/route_3.rst:
+
+- Setup at SS misses by 38.7 ps on 33 endpoints. The worst paths run from
+  the pager's walk select into the walk registers and from the sampler's
+  select into its sample registers, long fan-outs across the visibility
+  buffer that they read. The ECO's later settings, which reached -3.3 ps
+  on route-2's database, were not in this run.
+- Hold in the shift and capture modes misses by 24.1 ps at SS on one
+  endpoint, ``rst_n`` into the first synchronizer stage of clk. The
+  functional SDC drops the hold check on the reset ports, so no repair saw
+  that the test modes, which time ``rst_n`` as a synchronous input, need
+  more delay there. The flow's repair now sees it (b9317f0).
+- Port skew at SS is 82.0 ps against 44.5 ps, on 515 port registers, from
+  the early through-bus stage-one gate (Clock tree). It is 72.5 ps at TT
+  and 66.5 ps at FF. The ECO's delay of early gated groups (b9317f0) is
+  the fix, not yet run.
+- 36 pins are over the 320 ps slew limit at SS, led by a repeater on a long
+  wire (``wire17208``, 0.57 ns), which repair_design in the ECO left.
+- The record check fails only because the recorded figures are still
+  those of ``route-2``.
+
+The design review's T1 and T3 also stay open after ``route-3``: the SRAM
+clocks still land after most registers, and the tree stage's hold margin
+has not been set from the routed shift. After the run, the views were
+built from ``route-3``'s final database and ``make check-views`` passed on
+them (integration notes, Views).

@@ -12,9 +12,9 @@ These notes give what the chip integration needs to place, connect, time
 and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
-every figure here is from ``route-2``, the latest routed database. The
-block is not signed off yet (see Open items), so the views will be rebuilt
-from a later run.
+every such figure here is from ``route-3``, the latest routed database,
+and from the views built from it. The block is not signed off yet (see
+Open items), so the views will be built again from a later run.
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ The macro is a 213.30 x 170.64 um rectangle (5:4), with its origin at the
 lower-left corner. The core inside is 207.90 x 166.32 um, with margins of
 2.70 um at the sides and 2.16 um at top and bottom. Signal pins sit on the
 die edge, M5 pins on the north and south edges and M4 pins on the west and
-east edges. The table gives the spans in ``route-2``'s abstract, in um from
+east edges. The table gives the spans in ``route-3``'s abstract, in um from
 the origin.
 
 ===================================== ===== ===== ===================== =====
@@ -55,30 +55,36 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, with its supply pins on M9. Each
-net has ten vertical stripes, 1.6 um wide, at a pitch of 21.6 um, running
-from y = 2.151 to 168.489 um. The VSS stripes start at x = 5.9 um and the
-VDD stripes at x = 9.5 um. A top grid joins them most simply by M9 straps
-on the same lines, which fixes each instance's x position to the top's M9
-grid (see Placing two instances). The abstract has no antenna values, and
-the kit has no antenna rules.
+net has 19 vertical stripes, 1.6 um wide, at a pitch of 10.8 um, running
+from y = 2.151 to 168.489 um. In ``route-3``'s abstract the VSS stripes
+start at x = 5.9 um and the VDD stripes at x = 9.5 um (left edges), so
+VSS runs from 5.9 to 200.3 um and VDD from 9.5 to 203.9 um. A top grid
+joins them most simply by M9 straps on the same lines, which fixes each
+instance's x position to the top's M9 grid (see Placing two instances).
+The abstract has no antenna values, and the kit has no antenna rules.
 
 The specification allows 2% static drop per rail, shared between the block
-and the levels above it, since their drops add. The block alone already
-takes more than all of it:
+and the levels above it, since their drops add. The block's share is what
+``route-3`` measured, and the top's grid, from the bumps to the block's M9
+stripes, gets the rest:
 
-=========== ============================================= ===========
-Rail        Worst drop inside the block (``route-2``)      Budget
-=========== ============================================= ===========
-VDD         2.42% (17.0 mV), at the top of the west bank   2% for block
-            channel                                        and top
-VSS         2.75% (19.3 mV), at the weight SRAM
-=========== ============================================= ===========
+=========== ======================================= ======================
+Rail        Block (``route-3``)                     Left for the top
+=========== ======================================= ======================
+VDD         1.07% (7.48 mV), at a port buffer       0.93% (6.5 mV)
+            near the north pins (124.7, 162.8 um)
+VSS         0.97% (6.82 mV), at the top of the      1.03% (7.2 mV)
+            west bank channel (88.6, 162.5 um)
+=========== ======================================= ======================
 
-Sign-off measured these with the block's own M9 stripes as ideal sources,
-at 89.0 mW on the workload at the typical corner, with 3 mW for each SRAM
-because the fakeram views carry no power. Any drop of the top's grid
-between the bumps and these stripes comes on top. No split of the 2%
-between the levels has been set yet, and the block's share is open.
+Sign-off measured these with all 19 stripes of each net as ideal sources,
+at 88.1 mW on the workload at the typical corner, with 3 mW added for each
+SRAM because the fakeram views carry no power, so they are estimates. A
+top grid that leaves out any of the stripes, or feeds them unevenly, moves
+the block's own figure. The block was sized for about 1%, and in
+``route-2``, with the older grid, it took 2.42% and 2.75%, so its share
+follows the grid and the placement of each run. Nothing in the flow checks
+the split yet.
 
 Clocks
 ------
@@ -88,12 +94,12 @@ Both clocks enter on the south edge, in the east group of pins.
 ======== ======== =============================== ================ ================
 Clock    Pin (um) Period                          Insertion, SS    Insertion, FF
 ======== ======== =============================== ================ ================
-``clk``  x 148.1  889 ps (func), 10 ns (test)     256 to 457 ps    164 to 315 ps
-``hclk`` x 143.2  2.5 ns (func), 10 ns (test)     44 to 51 ps      27 to 32 ps
+``clk``  x 148.1  889 ps (func), 10 ns (test)     248 to 463 ps    163 to 326 ps
+``hclk`` x 143.2  2.5 ns (func), 10 ns (test)     44 to 50 ps      28 to 31 ps
 ======== ======== =============================== ================ ================
 
 The insertion figures are the clock-tree arcs of the Liberty models of
-``route-2``. clk and hclk are asynchronous in every mode, and the block has
+``route-3``. clk and hclk are asynchronous in every mode, and the block has
 no clock mux and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
 Configuration accesses cross to clk by a four-phase handshake through
 two-flop synchronizers inside the block, so the top needs no relation
@@ -101,11 +107,11 @@ between the two clocks. In the test modes both clocks run at 100 MHz
 (10 ns), still unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. In ``route-2`` that mean is 378.5 ps at
-SS and 219.1 ps at FF for clk, and 68.1 ps and 38.5 ps for hclk. The
-written SDC of each mode names the register whose clock pin stands for
-that mean, so a timing run of the block's netlist and SPEF with that SDC
-uses the same reference as sign-off did.
+registers, not from the clock pin. In ``route-3`` sign-off put that mean
+at 390.2 ps at SS and 227.2 ps at FF for clk, and at 66.8 ps and 37.8 ps
+for hclk. The written SDC of each mode names the register whose clock pin
+stands for that mean, so a timing run of the block's netlist and SPEF with
+that SDC uses the same reference as sign-off did.
 
 Resets
 ------
@@ -169,15 +175,35 @@ Side by side, the east edge of the west instance faces the west edge of
 the east instance, and the only pins on those edges are the through-bus
 pins at equal heights. Where the SoC chains the two buses, each
 ``through_out`` pin then meets its ``through_in`` pin on a straight M4
-wire. For the M9 stripes of both instances to fall on one top grid of
-21.6 um pitch, the instances' x offset must be a multiple of 21.6 um. At
-216.0 um the gap between them is 2.7 um, enough for the straight hops and
-nothing else, and at 237.6 um it is 24.3 um, which leaves a channel for
-the top's own vertical wires. ``make check-views`` links two instances
-chained this way with no wire between them, and the models give the hop
-383.6 ps of setup slack at SS and 133.9 ps of hold slack at FF (``route-2``
-views). clk reaches both instances there at the same time and the hop has
-no wire, so these figures only show that the arcs join.
+wire.
+
+For the M9 stripes of both instances to fall on one top grid of 10.8 um
+pitch, the instances' x offset must be a multiple of 10.8 um. Abutted at
+213.30 um they would be 8.1 um out of step. At 216.0 um (20 pitches) the
+gap between them is 2.7 um, enough for the straight hops and nothing else.
+At 237.6 um (22 pitches) it is 24.3 um, which leaves a channel for the
+top's own vertical wires and holds four top stripes of its own (VDD at
+214.7 and 225.5 um, VSS at 221.9 and 232.7 um from the west instance's
+origin).
+
+A top grid on the block's lines has two lines over every instance that the
+block does not carry. They must be left out there, because the abstract
+blocks M9 over the whole outline:
+
+- the VSS line at x = 211.1 to 212.7 um from the instance's origin, inside
+  its east edge;
+- the VDD line at x = -1.3 to 0.3 um, which reaches 0.3 um over its west
+  edge.
+
+At an offset of 216.0 um the east instance's VDD line at -1.3 um lies at
+214.7 um from the west instance's origin, so that spacing leaves no top
+stripe in the gap.
+
+``make check-views`` links two instances chained this way with no wire
+between them. On ``route-3``'s views the models give the hop 508.6 ps of
+setup slack and 260.7 ps of hold slack at SS, and 702.8 ps and 133.4 ps at
+FF. clk reaches both instances there at the same time and the hop has no
+wire, so these figures only show that the arcs join.
 
 The north and south edges are busy on both instances, so stacking them
 north and south would need a channel for the slab, query and result wires
@@ -193,7 +219,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 26 holds
 only the hclk flops and is clocked by hclk, and every other chain by clk.
 
 ============ =============================== ========= ========
-Chains       Flops each (``route-2``)        Clock     Count
+Chains       Flops each (``route-3``)        Clock     Count
 ============ =============================== ========= ========
 0 to 24      494                             clk       25
 25           478                             clk       1
@@ -202,7 +228,7 @@ Chains       Flops each (``route-2``)        Clock     Count
 
 The SDFH cell has only an inverted output and the chains shift through it,
 so a bit is inverted once by every flop it passes, and a chain of even
-length returns its input unchanged. Every chain of ``route-2`` has an even
+length returns its input unchanged. Every chain of ``route-3`` has an even
 length.
 
 ============ ============ ============== =========================
@@ -301,23 +327,29 @@ The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 The SDC files name internal pins of ``pqs.v`` (the reference registers and
 the handshake registers of the configuration crossing), so they apply to
 that netlist and to no earlier one. Read by OpenSTA alone with ``pqs.v``
-and ``pqs_slow.spef`` at SS, ``pqs_func.sdc`` gives the worst setup slack
-that sign-off found, -81.3 ps, with no name left unmatched (``route-2``
-views).
+and ``pqs_slow.spef`` at SS, ``pqs_func.sdc`` gave the worst setup slack
+that sign-off found, -81.3 ps, with no name left unmatched, on
+``route-2``'s views. This has not been repeated on the views of
+``route-3``.
 
 Open items
 ----------
 
-The block is not signed off. The views of ``route-2`` show a layout that
-still misses these targets, and the final views will differ from them:
+The block is not signed off. Sign-off of ``route-3`` says ``SIGNOFF FAIL``,
+and its views show a layout that still misses these targets, so the final
+views will differ from them:
 
-- setup at SS misses by 81.3 ps on 197 endpoints, the worst in the pager,
-  and hold misses by 20.6 ps at TT and 31.1 ps at FF on scan links;
-- the port registers' clocks spread 87.9 ps at SS against the 44.5 ps that
-  the port budgets allow, so the port arcs of the models will move;
-- 113 pins are over the 320 ps slew limit and one over its capacitance
-  limit, behind the port buffers;
-- the static drop is over 2% on both rails (see Supply), and its split
-  between block and top is not set;
-- whether the two through buses are chained, and at what spacing, is the
-  SoC's choice, and the hop figure above has no wire in it.
+- Setup at SS misses by 38.7 ps on 33 endpoints, in the pager's and the
+  sampler's select paths.
+- In the shift and capture modes, hold misses by 24.1 ps at SS from
+  ``rst_n`` into the first stage of its clk synchronizer, since no repair
+  in ``route-3`` saw the test modes' hold on the reset ports.
+- The port registers' clocks spread 82.0 ps at SS against the 44.5 ps that
+  the port budgets allow, because the through-bus stage-one registers are
+  clocked 47 to 51 ps before the mean. The port arcs of the models will
+  move when that is fixed.
+- 36 pins are over the 320 ps slew limit at SS.
+- The block's share of the drop is set from ``route-3`` (see Supply), and
+  a later run will measure it again.
+- Whether the two through buses are chained, and at what spacing, is the
+  SoC's choice, and the hop figures above have no wire in them.
