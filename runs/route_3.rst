@@ -121,5 +121,8 @@ Fixes taken into the flow after this run
   the design review's T2.
 - The ECO's later settings (199c822).
 
-Not run on route-3: ``make views`` and the integration check, which the
-views were built for on route-2 only.
+After the run, ``make views``, ``make check-views`` and ``make check-views-bad``
+ran in the same clone on route-3's final database. The views built, the
+check passed (``PASS views: 1716 ports of pqs.v in pqs.lef, pqs_ss.lib and
+pqs_ff.lib, two instances linked``), and the damaged copy failed on all three
+planted faults.
