@@ -23,3 +23,4 @@ pdn-1,f7d6bf2,power grid on route-2 database (ir; grid DRC and first global rout
 cts-o1f,3489bef,clock tree (trial),2,,0.2,,0.0,,,,runs/cts_trials.rst
 cts-r3,ee0de6a,clock tree (trial on route-3 placement),2,,-24.4,-71.1,0.0,,,,runs/cts_trials.rst
 route-3,b6e4915,clean make signoff: GDS and whole sign-off,2,91656,-38.7,-302.2,-24.1,0,0,13252,runs/route_3.rst
+route-3f,b9317f0,ECO again on route-3 routing: finish and whole sign-off,2,91785,-55.5,-593.4,7.2,0,0,13263,runs/route_3f.rst

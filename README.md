@@ -35,7 +35,10 @@ The RTL is frozen from commit 3b56ffb on, and with it the outline: die
 runs/signoff.csv holds its recorded sign-off figures. The flow has changed
 since b6e4915 (ECO settings, clock-gate delays in the ECO, the reset ports'
 test-mode hold in repair, legalization right after the tree); those changes
-have not been through a clean run.
+have not been through a clean run. Run `route-3f` (runs/route_3f.rst) ran
+the later ECO stage again on route-3's routing: the port skew fell to 3
+registers and the test-mode hold passed, but setup fell to -55.5 ps, so
+route-3 stays the reference.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
