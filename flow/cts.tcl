@@ -144,6 +144,18 @@ foreach pin $sram_clock_pins {
 }
 foreach line $sram_lines { puts "cts: $line" }
 
+# Early clock gates
+# The builder balances each gate from its own estimate of the gate's
+# subtree, and some gated groups come out well before the mean: route-3's
+# through-bus stage one stood 40 ps early here and 50 ps early once routed,
+# which put its 512 port registers over the port skew limit. A group more
+# than 20 ps early gets BUFx2 delay cells ahead of its gate's clock pin, one
+# at a time, until it is within 8 ps of the mean or has four, so that the
+# repairs below already see the delayed launch.
+estimate_parasitics -placement
+set gate_lines [::clock_groups::delay_early_gates 20.0 8.0 4 cts_clock_delay {estimate_parasitics -placement}]
+foreach line $gate_lines { puts "cts: $line" }
+
 # Constraints with the built tree
 read_built_constraints
 estimate_parasitics -placement
@@ -174,6 +186,8 @@ report_to cts.txt {
     foreach line [::clock_groups::report clk $corner] { puts $line }
   }
   foreach line $sram_lines { puts $line }
+  puts "\nclock gates delayed"
+  foreach line $gate_lines { puts $line }
   foreach corner {slow fast} {
     puts "\n$corner corner"
     report_clock_latency -scenes $corner

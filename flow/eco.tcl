@@ -95,51 +95,14 @@ global_route -start_incremental
 # broke the port skew limit). A group more than 25 ps early gets delay
 # buffers ahead of its gate's clock pin, one at a time, until it is within
 # 15 ps of the mean or has four.
-proc gate_means {} {
-  set sums {}
-  set total 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [dict get $corners slow]
-    set total [expr {$total + $time}]
-    incr count
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set net [[$inst findITerm [sta::get_name [$pin port]]] getNet]
-    set gate [::clock_groups::gate_of_net $net]
-    if {$gate eq ""} continue
-    dict lappend sums $gate $time
-  }
-  set means {}
-  dict for {gate times} $sums {
-    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-  }
-  return [list [expr {$total / $count * 1e12}] $means]
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set clock_delays 0
-lassign [gate_means] clock_mean means
-dict for {gate mean} $means {
-  if {$clock_mean - $mean <= 25.0} continue
-  set inst [$block findInst $gate]
-  lassign [$inst getLocation] x y
-  set start $mean
-  for {set added 0} {$added < 4 && $clock_mean - $mean > 15.0} {incr added} {
-    incr clock_delays
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list "$gate/CLK"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_clock_delay_$clock_delays -net_name eco_clock_delay_net_$clock_delays
-    array unset ::clock_groups::gate_cache
-    lassign [gate_means] clock_mean new_means
-    set mean [dict get $new_means $gate]
-  }
-  puts [format "eco: %s from %.1f to %.1f ps at SS with %d delay buffers (mean %.1f ps)" \
-    $gate $start $mean $added $clock_mean]
-}
+foreach line [::clock_groups::delay_early_gates 25.0 15.0 4 eco_clock_delay] { puts "eco: $line" }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "eco: $electrical electrical violations before repair"
 if {$electrical > 0} {
-  repair_design -max_utilization 75
+  # New nets have no parasitics here until they are routed (EST-0027), so
+  # the repair keeps 10% of slew and capacitance in hand.
+  repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
 }
 
 # Hold repair spends setup slack on wires that it only estimates. On

@@ -21,9 +21,15 @@ report_corners global_route_before_repair
 # take a minute for a few ps each, so the buffers it may add are capped at
 # 5% of the cells and what is left shows in the report. The quick variant
 # fixes only slew, capacitance and wire length.
-repair_design
+# Slew and capacitance are repaired with 20% and 10% in hand: in route-3
+# the extracted routing showed 150 slew, capacitance and fanout
+# violations that this stage's estimate had passed, led by fan-out nets on
+# the select paths whose far pins read up to 0.4 ns once extracted.
+repair_design -slew_margin 20 -cap_margin 10
 if {$::env(ROUTE_REPAIR) eq "full"} {
-  repair_timing -setup -setup_margin 0 -verbose
+  # Setup is repaired 15 ps high: route-3 lost 17.8 ps of setup from this
+  # stage's estimate to the extracted routing (-50.8 to -68.6 ps).
+  repair_timing -setup -setup_margin 15 -verbose
   repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
 }
 
