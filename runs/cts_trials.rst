@@ -107,3 +107,52 @@ their load made those subtrees' registers late by up to 23 ps, so the move
 is not in the flow. The legalization right after the tree is, since the
 repair then times the buffers where they stay. The SRAM clocks remain later
 than the plan intends (T1 stays open).
+
+Early gates delayed at the tree stage (after route-3)
+-----------------------------------------------------
+
+route-3 missed the port skew limit with the through-bus stage-one gate,
+whose 512 registers stood 40 ps before the mean at the tree stage and 50 ps
+before it once routed; the ECO's delay cells fixed the skew in route-3f but
+cost setup, because the repairs before them never saw the later launch. The
+tree stage now delays each gated group that is more than 20 ps early: a
+BUFx2 goes ahead of the gate's clock pin at every such gate, the design is
+timed once, and the round repeats for the gates still more than 8 ps early
+that moved by 3 ps or more, up to four cells a gate. The repairs that follow
+see the delayed launch.
+
+Three trials ran the tree stage of commit 00bb1ec's working tree on route-3's
+detailed placement, four threads each. ``cts-ta`` is the stage as committed;
+``cts-tb`` builds and times the tree with a clock wire of 30 ohm and
+0.18 fF a micron in place of M5's figures; ``cts-tc`` is cts-tb with
+``-distance_between_buffers 60``. The 30 ohm figure is what route-3's
+extraction gives for the visibility entry 3 level-2 clock net: 6.5 kohm in
+all, over about 230 um of wire judged from its 42 fF of wire capacitance.
+That net drives 13 leaf buffers, one of them 79 um from it, and that leaf's
+registers came up to 114 ps after the mean once routed (506.6 against
+392.5 ps, the flow's timing on route-3's final database).
+
+To compare the trees on one footing, each tree database was read again with
+the 30 ohm clock wire for all three (``estimate_parasitics -placement``) and
+its registers grouped by leaf gate.
+
+============================== =============== =============== ===============
+Figure at SS                   cts-ta          cts-tb          cts-tc
+============================== =============== =============== ===============
+gates delayed, delay cells     23, 37          36, 64          31, 68
+stage one, before and after    355.3 to 394.8  380.1 to 436.8  371.6 to 410.9
+setup after repair, own wire   -0.2 ps         -0.3 ps         -5.9 ps
+hold buffers                   6,455           7,226           5,609
+clk at registers, own wire     359.5 to 440.1  385.5 to 485.2  375.8 to 467.8
+same, 30 ohm wire              376.5 to 465.2  391.0 to 491.8  381.0 to 474.3
+visibility entries, 30 ohm     387.5 to 460.6  403.0 to 478.7  381.0 to 461.6
+setup, 30 ohm wire             -11.0 ps        -2.7 ps         -7.3 ps
+FF hold, 30 ohm wire           -5.6 ps         2.6 ps          9.3 ps
+============================== =============== =============== ===============
+
+The wire figure that the builder is given does not shorten the late tail:
+under the same 30 ohm reading cts-tb spreads 101 ps and cts-tc 93 ps against
+cts-ta's 89 ps, with more insertion and more delay cells. cts-ta is the
+committed stage. The late visibility leaves are a placement matter (each
+entry's 279 registers spread over 90 um, since the pager and sampler read
+them from both sides) and stay open.

@@ -24,3 +24,6 @@ cts-o1f,3489bef,clock tree (trial),2,,0.2,,0.0,,,,runs/cts_trials.rst
 cts-r3,ee0de6a,clock tree (trial on route-3 placement),2,,-24.4,-71.1,0.0,,,,runs/cts_trials.rst
 route-3,b6e4915,clean make signoff: GDS and whole sign-off,2,91656,-38.7,-302.2,-24.1,0,0,13252,runs/route_3.rst
 route-3f,b9317f0,ECO again on route-3 routing: finish and whole sign-off,2,91785,-55.5,-593.4,7.2,0,0,13263,runs/route_3f.rst
+cts-ta,00bb1ec,clock tree (trial on route-3 placement; gate delays),2,,-0.2,-0.2,0.0,,,,runs/cts_trials.rst
+cts-tb,00bb1ec,clock tree (trial; 30 ohm clock wire),2,,-0.3,-0.3,0.0,,,,runs/cts_trials.rst
+cts-tc,00bb1ec,clock tree (trial; 30 ohm wire and buffer distance 60),2,,-5.9,-28.7,0.0,,,,runs/cts_trials.rst
