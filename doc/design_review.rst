@@ -401,3 +401,193 @@ names run ``route-3``.
        blocks break and does not judge it. The other windows and the grid
        under signal wiring remain unchecked until a full run.
      - DRC of ``route-3``.
+
+Review of the early-gate delays at the tree stage
+-------------------------------------------------
+
+This review covers commit 00bb1ec: the tree stage and the ECO put BUFx2 cells
+ahead of the clock pin of every gate whose registers arrive early, and global
+route and the ECO repair with slew, capacitance and setup margins. We read the
+changed scripts, the tree trial, route-3 and route-3f records, the cts-ta,
+cts-tb and cts-tc logs and reports, and the log of a global route of cts-ta's
+database made with the committed script. We ran read-only OpenROAD sessions
+on cts-ta's tree database (placement estimates, SS, FF and TT) and on
+route-3f's final database. Nothing was routed, extracted or signed off for
+this review and the shift and capture constraints were not timed, so each
+case that needs routed figures names run ``route-4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T16
+     - The target could differ from the mean that the port skew check
+       uses. It does not in kind: the procedure averages the same register
+       clock pins (gates and SRAMs left out) and the same midpoint of early
+       and late latency as the SDC's mean arrival. It does so at SS only,
+       on placement estimates, and once before any cell goes in. In cts-ta
+       it aimed at 393.7 ps, and the delays themselves then raised the mean
+       by 4.9 ps (1,867 registers moved 33 ps on average), so after repair the
+       mean is 398.6 ps and the delayed groups sit from 12.4 ps early
+       (``gen_projection[5]`` horizontal gate) to 4.1 ps late.
+     - none
+     - None needed. The drift is a tenth of the 44.5 ps limit.
+     - cts-ta database (this review); port skew of ``route-4`` at every
+       corner.
+   * - T17
+     - A delay sized at SS could miss at FF or TT. On cts-ta's database the
+       23 delayed groups lie -12.4 to +4.1 ps from the mean at SS, -8.4 to
+       +2.1 ps at FF and -10.0 to +2.8 ps at TT, and through-bus stage one
+       at -2.7, +0.3 and -0.3 ps. A BUFx2 scales with the tree's own cells.
+       Our estimate of port skew on 1,804 port registers (a path search
+       from the inputs and to the outputs, which misses some, since
+       sign-off counted 2,382 in route-3) is 30.2 ps at SS
+       (``u_through_bus.out_valid``, ungated), 20.2 ps at FF and 22.5 ps at
+       TT.
+     - none
+     - None needed.
+     - cts-ta database (this review); port skew of ``route-4``.
+   * - T18
+     - The change helps only groups that are early at the tree stage. The
+       routed tree moves groups by tens of ps from the placement estimate
+       (stage one from 40 to 50 ps early in route-3), and the late
+       visibility leaves remain. In the global route of cts-ta's database
+       clk at SS spans 377.5 to 506.7 ps before repair and 374.5 to
+       536.6 ps after it, median 418.4 ps. The visibility result registers
+       are on port paths, and route-3 and route-3f failed port skew on
+       ``gen_entry[1].result_q[7]`` (472.2 and 475.9 ps against means of
+       390.2 and 399.1 ps).
+     - serious
+     - Open. The late visibility leaves need shorter subtrees, which a
+       delay ahead of a gate cannot give. The port skew check is expected
+       to fail on them until then.
+     - Port skew of ``route-4``. Nothing before sign-off compares port
+       registers with the limit.
+   * - T19
+     - The rounds could loop or stop short. Each round gives every open
+       gate one cell, and a gate leaves at four cells, within 8 ps, or when
+       its last cell gained under 3 ps, so there are at most four rounds.
+       No trial reached four cells on a gate (cts-ta had 10, 12 and 1 gates
+       with one, two and three). The stop is one-sided, so a group just
+       over 8 ps early takes one more cell of 18 to 20 ps at SS and ends
+       about 10 ps late. ``gen_lane[0]``'s accumulator gate ended at
+       402.0 ps against 393.7 ps.
+     - none
+     - None needed. The overshoot is at most one cell less 8 ps, about
+       12 ps at SS.
+     - cts-ta log and ``reports/cts.txt``.
+   * - T20
+     - A BUFx2 ahead of a gate could break the clock-pin slew or the
+       gate's enable check. Each of cts-ta's 37 cells drives only its
+       gate's CLK pin. On placement estimates the slew at the cells' pins
+       and at the delayed gates' CLK pins is at most 23.0 ps over SS, FF
+       and TT. The enable checks of the 23 delayed gates keep at least
+       51.6 ps of setup at SS, 52.1 ps of hold at FF and 70.8 ps at TT,
+       because the gate's CLK arrives ahead of its own subtree. Stage
+       one's enable from ``through_in_valid`` has 59.8 ps of setup at SS,
+       where route-3's early gate left it 4.9 ps once routed.
+     - none
+     - None needed.
+     - cts-ta database (this review); clock-pin slew at TT and the
+       gating checks of ``route-4``.
+   * - T21
+     - The cells go in at the gate's origin, over the gate, and both
+       repairs time them there before the stage legalizes. In cts-ta they
+       ended 0.27 to 3.02 um from their gates, and route-3f's 53 ECO cells
+       at most 2.92 um. The slice registers are FIRM and do not move.
+     - none
+     - None needed.
+     - cts-ta and route-3f databases (this review); slice check of
+       ``route-4``.
+   * - T22
+     - Groups that were early now launch and capture later, which adds
+       hold work on paths and scan links into them. Before repair cts-ta
+       had a hold TNS of -36.3 ns at SS and -42.2 ns at FF against
+       route-3's -22.0 and -34.7 ns, and the trial record gives 6,455 hold
+       buffers against 6,064. The stage still ends with 14.7 ps of hold at
+       FF, but under the trial record's 30 ohm clock wire FF hold is
+       -5.6 ps (T3).
+     - minor
+     - None for the delays. About 400 more cells in 95,567.
+     - Hold after global route and after the ECO in ``route-4``.
+   * - T23
+     - Equivalence, LVS, scan and the views could object to a buffer in
+       the gate's clock. route-3f's ECO already had 53 BUFx2 cells ahead of
+       29 gates, and there sign-off's equivalence and LVS passed, as did
+       our scan shift and slice checks and hold in the test modes. No flop
+       moves or changes chain. The gate passes the clock with
+       ``scan_en`` high, so the arrivals and the mean are the same in
+       shift and capture. The views are written from the final database.
+     - none
+     - None needed.
+     - route-3f's sign-off; ``route-4`` for the tree-stage cells and
+       ``make check-views``.
+   * - T24
+     - The ECO's pass measures the extracted routing again, so a gate that
+       the tree stage delayed gets more cells only if it is again over
+       25 ps early (up to eight in all). Where it does, it repeats
+       route-3f: the repairs that follow time the new clock nets with no
+       parasitics, and the changed leaf nets are routed only after them.
+       route-3f estimated +30.0 ps of setup and measured -55.5 ps, and one
+       visibility clock pin reached 66.2 ps of slew at TT with the
+       rerouted clock nets.
+     - moderate
+     - Open. After the pass, route and extract the changed clock nets
+       before the ECO's repairs.
+     - The ``eco:`` delay lines, setup and clock-pin slew at TT of
+       ``route-4``.
+   * - T25
+     - The ECO reads its constraints before the pass, so the port budgets
+       of its repairs count from a register chosen before the delays,
+       while the mean rises as groups are delayed (by 4.7 ps over
+       route-3f's ECO). A reference register inside a delayed group would
+       move every port budget by its delay. cts-ta's reference,
+       ``gen_lane[1].u_lane.feature_q[120]``, is in no delayed group.
+       This case was found by reading the script.
+     - minor
+     - Open. Read the built constraints and the SPEF again after the
+       pass. Sign-off reads its own SDC, so only the ECO's repairs see the
+       old reference.
+     - Nothing covers it yet.
+   * - T26
+     - Global route repairs setup 15 ps high, but its ``repair_hold`` has
+       no setup margin, so hold buffers may spend the 15 ps down to zero.
+       This case was found by reading the script.
+     - minor
+     - Open. Give ``repair_hold`` at global route ``-setup_margin 15``,
+       as the ECO does with 30 ps.
+     - Setup after hold repair in ``route-4``'s global route log.
+   * - T27
+     - In the global route of cts-ta's database, setup at SS ends at
+       -115.6 ps and FF hold at -44.1 ps, against route-3's -50.8 and
+       -21.4 ps, while the hold repair itself reported 15.0 ps. The worst
+       setup path runs from ``u_refill.write_enable[6]`` (clock 464.6 ps)
+       to ``u_refill.write_data[16]`` (399.8 ps) through the tree stage's
+       ``hold14276`` (HB4xp67), which drives 20 fF at 468 ps of slew and
+       takes 281.7 ps. The worst hold is a scan link into visibility
+       entry 0, clocked at 368.1 ps at FF against a median of 240.4 ps.
+       Neither path passes a delayed gate, so the change is not shown to
+       cause them, and their cause is not known.
+     - serious
+     - Open. Find why that hold cell ends the stage over the slew limit
+       after the margined ``repair_design``, and why the latest register
+       moves 30 ps later at SS between the start of the repair and the
+       stage's end.
+     - ``route-4``'s global route report. Nothing at global route fails
+       the run.
+   * - T28
+     - The ECO's 10% margins may not reach the slew misses they target.
+       route-3's and route-3f's worst slew pin, ``wire17208/A`` at 0.57 ns
+       on a 95 um repeater wire, was already over the limit on the
+       extracted parasitics that the ECO's ``repair_design`` reads, and
+       that repair left it in both runs. A margin lowers the threshold,
+       but it does not make the repair split a net it already left.
+     - moderate
+     - Open. A wire-length limit on the repair, or a fix for that net,
+       if ``route-4`` still shows it.
+     - Slew at SS in ``route-4``.
