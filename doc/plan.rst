@@ -677,7 +677,13 @@ the register tree at the root, so that the gated and ungated registers reach
 about the same median. It does so from its own estimate of each gate's
 subtree, so individual gates land up to 40 ps either side of the median. We
 read the result by leaf group (``reports/cts.txt``, one line a gate family)
-after each tree build. Obstruction awareness is off, because with it the
+after each tree build. A gate whose registers arrive more than 20 ps before
+the mean of all registers gets BUFx2 cells ahead of its clock pin, in
+rounds, until its group is within 8 ps of the mean (at most four a gate);
+this runs before the timing and hold repairs, so that both see the later
+launch. A gate that arrives late cannot be helped this way: its subtree has
+to be built shorter. The ECO stage repeats the check on the extracted
+routing with 25 ps and 15 ps (runs/cts_trials.rst). Obstruction awareness is off, because with it the
 branch for the refill registers, along the south edge of the bank block, was
 built round the banks from 63 um away and came 53 ps late
 (runs/cts_trials.rst).

@@ -21,15 +21,13 @@ report_corners global_route_before_repair
 # take a minute for a few ps each, so the buffers it may add are capped at
 # 5% of the cells and what is left shows in the report. The quick variant
 # fixes only slew, capacitance and wire length.
-# Slew and capacitance are repaired with 20% and 10% in hand: in route-3
-# the extracted routing showed 150 slew, capacitance and fanout
-# violations that this stage's estimate had passed, led by fan-out nets on
-# the select paths whose far pins read up to 0.4 ns once extracted.
-repair_design -slew_margin 20 -cap_margin 10
+# The repairs run without margins. With 20% slew, 10% capacitance and 15 ps
+# of setup in hand (route-4) they inserted 961 buffers where 529 served, and
+# the legalization and rerouting after them left setup at -115.6 ps and FF
+# hold at -44.1 ps, against -45.8 ps and a pass without (runs/route_4.rst).
+repair_design
 if {$::env(ROUTE_REPAIR) eq "full"} {
-  # Setup is repaired 15 ps high: route-3 lost 17.8 ps of setup from this
-  # stage's estimate to the extracted routing (-50.8 to -68.6 ps).
-  repair_timing -setup -setup_margin 15 -verbose
+  repair_timing -setup -setup_margin 0 -verbose
   repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
 }
 
