@@ -27,3 +27,5 @@ route-3f,b9317f0,ECO again on route-3 routing: finish and whole sign-off,2,91785
 cts-ta,00bb1ec,clock tree (trial on route-3 placement; gate delays),2,,-0.2,-0.2,0.0,,,,runs/cts_trials.rst
 cts-tb,00bb1ec,clock tree (trial; 30 ohm clock wire),2,,-0.3,-0.3,0.0,,,,runs/cts_trials.rst
 cts-tc,00bb1ec,clock tree (trial; 30 ohm wire and buffer distance 60),2,,-5.9,-28.7,0.0,,,,runs/cts_trials.rst
+route-4,00bb1ec,clean make signoff stopped after global route (repair margins),2,,-115.6,-8471.4,-44.1,0,,,runs/route_4.rst
+grt-td,b8a0587,global route (trial on cts-ta tree; no repair margins),2,,-45.8,-579.3,6.0,0,,,runs/route_4.rst
