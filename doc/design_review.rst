@@ -414,7 +414,10 @@ database made with the committed script. We ran read-only OpenROAD sessions
 on cts-ta's tree database (placement estimates, SS, FF and TT) and on
 route-3f's final database. Nothing was routed, extracted or signed off for
 this review and the shift and capture constraints were not timed, so each
-case that needs routed figures names run ``route-4``.
+case that needs routed figures names the run that covers it. Run route-4
+was stopped after global route (runs/route_4.rst); route-5, commit 2cb51eb,
+is the same change without the global-route margins, and its figures were
+added to the rows after the review (runs/route_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +440,7 @@ case that needs routed figures names run ``route-4``.
        (``gen_projection[5]`` horizontal gate) to 4.1 ps late.
      - none
      - None needed. The drift is a tenth of the 44.5 ps limit.
-     - cts-ta database (this review); port skew of ``route-4`` at every
+     - cts-ta database (this review); port skew of ``route-5`` at every
        corner.
    * - T17
      - A delay sized at SS could miss at FF or TT. On cts-ta's database the
@@ -451,7 +454,7 @@ case that needs routed figures names run ``route-4``.
        TT.
      - none
      - None needed.
-     - cts-ta database (this review); port skew of ``route-4``.
+     - cts-ta database (this review); port skew of ``route-5``.
    * - T18
      - The change helps only groups that are early at the tree stage. The
        routed tree moves groups by tens of ps from the placement estimate
@@ -465,8 +468,9 @@ case that needs routed figures names run ``route-4``.
      - serious
      - Open. The late visibility leaves need shorter subtrees, which a
        delay ahead of a gate cannot give. The port skew check is expected
-       to fail on them until then.
-     - Port skew of ``route-4``. Nothing before sign-off compares port
+       to fail on them until then. route-5: 74.5 ps at SS on 2 of 2,382
+       port registers, both in visibility entry 1.
+     - Port skew of ``route-5``. Nothing before sign-off compares port
        registers with the limit.
    * - T19
      - The rounds could loop or stop short. Each round gives every open
@@ -494,7 +498,7 @@ case that needs routed figures names run ``route-4``.
      - none
      - None needed.
      - cts-ta database (this review); clock-pin slew at TT and the
-       gating checks of ``route-4``.
+       gating checks of ``route-5``.
    * - T21
      - The cells go in at the gate's origin, over the gate, and both
        repairs time them there before the stage legalizes. In cts-ta they
@@ -503,7 +507,7 @@ case that needs routed figures names run ``route-4``.
      - none
      - None needed.
      - cts-ta and route-3f databases (this review); slice check of
-       ``route-4``.
+       ``route-5``.
    * - T22
      - Groups that were early now launch and capture later, which adds
        hold work on paths and scan links into them. Before repair cts-ta
@@ -514,7 +518,7 @@ case that needs routed figures names run ``route-4``.
        -5.6 ps (T3).
      - minor
      - None for the delays. About 400 more cells in 95,567.
-     - Hold after global route and after the ECO in ``route-4``.
+     - Hold after global route and after the ECO in ``route-5``.
    * - T23
      - Equivalence, LVS, scan and the views could object to a buffer in
        the gate's clock. route-3f's ECO already had 53 BUFx2 cells ahead of
@@ -525,7 +529,7 @@ case that needs routed figures names run ``route-4``.
        shift and capture. The views are written from the final database.
      - none
      - None needed.
-     - route-3f's sign-off; ``route-4`` for the tree-stage cells and
+     - route-3f's sign-off; ``route-5`` for the tree-stage cells and
        ``make check-views``.
    * - T24
      - The ECO's pass measures the extracted routing again, so a gate that
@@ -538,9 +542,11 @@ case that needs routed figures names run ``route-4``.
        rerouted clock nets.
      - moderate
      - Open. After the pass, route and extract the changed clock nets
-       before the ECO's repairs.
+       before the ECO's repairs. route-5's ECO estimated +30.1 ps and
+       measured -66.7 ps, and two visibility entry 2 clock pins reached
+       68.1 ps at TT.
      - The ``eco:`` delay lines, setup and clock-pin slew at TT of
-       ``route-4``.
+       ``route-5``.
    * - T25
      - The ECO reads its constraints before the pass, so the port budgets
        of its repairs count from a register chosen before the delays,
@@ -559,9 +565,9 @@ case that needs routed figures names run ``route-4``.
        no setup margin, so hold buffers may spend the 15 ps down to zero.
        This case was found by reading the script.
      - minor
-     - Open. Give ``repair_hold`` at global route ``-setup_margin 15``,
-       as the ECO does with 30 ps.
-     - Setup after hold repair in ``route-4``'s global route log.
+     - Fixed in 2cb51eb: global route repairs without margins again
+       (runs/route_4.rst), so there is no setup margin to spend.
+     - Setup after hold repair in ``route-5``'s global route log.
    * - T27
      - In the global route of cts-ta's database, setup at SS ends at
        -115.6 ps and FF hold at -44.1 ps, against route-3's -50.8 and
@@ -574,11 +580,12 @@ case that needs routed figures names run ``route-4``.
        Neither path passes a delayed gate, so the change is not shown to
        cause them, and their cause is not known.
      - serious
-     - Open. Find why that hold cell ends the stage over the slew limit
-       after the margined ``repair_design``, and why the latest register
-       moves 30 ps later at SS between the start of the repair and the
-       stage's end.
-     - ``route-4``'s global route report. Nothing at global route fails
+     - Fixed in 2cb51eb. The margins were the cause: without them the
+       same tree ends global route at -45.8 ps setup with hold met at SS
+       and FF and the latest register at 506.8 ps (trial grt-td, and
+       route-5 to the same figures), against 961 buffers and -115.6 ps
+       with them (runs/route_4.rst).
+     - ``route-5``'s global route report. Nothing at global route fails
        the run.
    * - T28
      - The ECO's 10% margins may not reach the slew misses they target.
@@ -589,5 +596,7 @@ case that needs routed figures names run ``route-4``.
        but it does not make the repair split a net it already left.
      - moderate
      - Open. A wire-length limit on the repair, or a fix for that net,
-       if ``route-4`` still shows it.
-     - Slew at SS in ``route-4``.
+       if ``route-5`` still shows it. route-5 shows 59 slew pins at SS,
+       led by the through-bus stage-two D pins (0.52 ns); ``wire17208``
+       is not among them.
+     - Slew at SS in ``route-5``.

@@ -6,12 +6,12 @@ LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
-how far it is closed. Its figures come from ``route-3``, one
-``make signoff`` from a clean clone of commit b6e4915 (RTL frozen at
-3b56ffb), and each one names its run. Where a decision was taken on an
-earlier run, that run is named with it. The run records in ``runs/`` give
-the tool lines behind every figure, and runs/route_3.rst is the record of
-the reference run.
+how far it is closed. Its figures come from ``route-5``, one
+``make signoff`` from a clean clone of commit 2cb51eb (RTL frozen at
+3b56ffb), and from ``route-3`` (commit b6e4915) before it, and each one
+names its run. Where a decision was taken on an earlier run, that run is
+named with it. The run records in ``runs/`` give the tool lines behind
+every figure, and runs/route_5.rst is the record of the reference run.
 
 Synthesis and size
 ------------------
@@ -172,8 +172,22 @@ while stage two sits at 385.4 ps. They are most of the 515 port registers
 over the 44.5 ps limit (runs/route_3.rst, Causes of what is left). Since
 ``route-3`` the ECO stage delays every gated group that arrives more than
 25 ps before the mean with BUFx2 cells ahead of the gate's clock pin, and
-the tree stage legalizes the tree right after building it (T2). Neither
-has been through a full run yet.
+the tree stage legalizes the tree right after building it (T2).
+
+Since commit 00bb1ec the tree stage itself delays every gated group that is
+more than 20 ps before the mean, with BUFx2 cells ahead of the gate's clock
+pin in rounds, before its repairs (runs/cts_trials.rst). In ``route-5`` it
+delayed 23 gates with 37 cells and took stage one from 355.3 to 394.8 ps
+against a mean of 393.7 ps; the stage then ended at -0.2 ps of setup at SS
+(route-3: -24.4 ps) with 6,455 hold cells. Stage one is no longer among the
+port-skew misses: route-5 has 2 of 2,382 port registers over, both in
+visibility entry 1, at 74.5 ps at SS. The visibility entries' late leaves
+remain. A gated net of 279 registers spread over 90 um has a level-2 clock
+buffer that drives leaf buffers up to 79 um away, and the routed clock
+reaches them up to 534.4 ps at SS against a median of 419.1 ps (``make
+check-clocks`` on route-5's final database); two of their clock pins reach
+68.1 ps of slew at TT. A clock-wire model of 30 ohm a micron for the
+builder did not shorten that tail (trials cts-tb and cts-tc).
 
 Routing
 -------
@@ -188,6 +202,14 @@ on M6 and the rest routed around it, and its four spacing markers between
 the abutting bank rows went away with the 2.016 um gap. Filler cells, the
 final database, extraction with the platform's single rule set, and the
 GDS follow. The kit has no antenna rules.
+
+In ``route-5`` global route repaired without margins and ended at -45.8 ps
+of setup at SS with hold met at SS and FF, in 26 minutes; detailed route
+took 31 minutes and left no markers. Run ``route-4`` had repaired with 20%
+slew, 10% capacitance and 15 ps of setup in hand, inserted 961 buffers
+instead of 529, and ended global route at -115.6 ps of setup and -44.1 ps
+of FF hold, so it was stopped and the margins taken out
+(runs/route_4.rst).
 
 ECO stage
 ---------
@@ -222,6 +244,16 @@ later settings, with hold repair keeping 30 ps of setup and a second setup
 pass aiming 30 ps high, came to -3.3 ps on route-2's database (``eco-4``)
 and are not in ``route-3``.
 
+In ``route-5`` the stage ran with those settings, a second early-gate pass
+(9 gates, 11 cells) and a 10% slew and capacitance margin on its
+repair_design. It took setup at SS from -99.3 to -66.7 ps on its own
+extractions and met hold at SS and FF, with 238 cells inserted, 269 resized
+and 1,257 nets routed again, in 27 minutes. It had estimated +30.1 ps after
+the repair: the nets that it creates are timed by wire-load models until
+they are routed (EST-0027). A trial with a placement estimate under the
+extraction (``eco-te``) estimated +16.0 ps and measured -59.6 ps
+(runs/route_5.rst).
+
 Sign-off against the targets
 ----------------------------
 
@@ -229,23 +261,23 @@ Every figure below is from the whole ``signoff run`` on the named run's
 final database or from our own checks on it. The SRAM views are typical
 only, so every timing figure is an estimate.
 
-=============================== =================== ======================== ==========================
-Target                          Specification       ``route-2``              ``route-3`` (final run)
-=============================== =================== ======================== ==========================
-setup at SS, func               no negative slack   -81.3 ps, TNS -3.05 ns   -38.7 ps, TNS -0.30 ns
-hold at SS, TT, FF, func        no negative slack   pass, -20.6 ps, -31.1 ps pass, pass, pass
-hold at SS, TT, FF, test modes  no negative slack   within the hold miss     -24.1, -18.8, -12.8 ps
-port skew at SS                 44.5 ps             87.9 ps                  82.0 ps, 515 registers
-clock-pin slew at TT            60 ps               134.5 ps                 57.9 ps
-slew and capacitance            Liberty and SDC     113 and 1 pins over      36 and 0 pins over
-static IR drop, VDD and VSS     2%                  2.42%, 2.75%             1.07%, 0.97%
-DRC, routing, LVS               clean               pass                     pass
-SLVT share                      at most 28%         4.50%                    4.97%
-slice registers moved           none                none of 2,626            none of 2,626
-scan chains                     at most 500 flops   27, at most 494          27, at most 494
-cells after routing             about 52,000        99,281                   91,656
-power on the workload           figure only         89.0 mW                  88.1 mW
-=============================== =================== ======================== ==========================
+=============================== =================== ======================== ========================== ==========================
+Target                          Specification       ``route-2``              ``route-3``                ``route-5`` (final run)
+=============================== =================== ======================== ========================== ==========================
+setup at SS, func               no negative slack   -81.3 ps, TNS -3.05 ns   -38.7 ps, TNS -0.30 ns     -66.7 ps, TNS -0.43 ns
+hold at SS, TT, FF, func        no negative slack   pass, -20.6 ps, -31.1 ps pass, pass, pass           pass, pass, pass
+hold at SS, TT, FF, test modes  no negative slack   within the hold miss     -24.1, -18.8, -12.8 ps     pass, pass, pass
+port skew at SS                 44.5 ps             87.9 ps                  82.0 ps, 515 registers     74.5 ps, 2 registers
+clock-pin slew at TT            60 ps               134.5 ps                 57.9 ps                    68.1 ps, 2 pins
+slew and capacitance            Liberty and SDC     113 and 1 pins over      36 and 0 pins over         59 and 0 pins over
+static IR drop, VDD and VSS     2%                  2.42%, 2.75%             1.07%, 0.97%               0.98%, 1.00%
+DRC, routing, LVS               clean               pass                     pass                       pass
+SLVT share                      at most 28%         4.50%                    4.97%                      5.05%
+slice registers moved           none                none of 2,626            none of 2,626              none of 2,626
+scan chains                     at most 500 flops   27, at most 494          27, at most 494            27, at most 494
+cells after routing             about 52,000        99,281                   91,656                     91,952
+power on the workload           figure only         89.0 mW                  88.1 mW                    88.4 mW
+=============================== =================== ======================== ========================== ==========================
 
 Against ``route-1``, ``route-2`` had taken setup from -137.3 to -81.3 ps,
 the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
@@ -253,32 +285,29 @@ the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 Open items
 ----------
 
-``route-3`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
-checks passing and four failing: slack, clocks, electrical and record. No
-pending row covers these misses, so each shows as a failure. Their causes,
-from runs/route_3.rst:
+``route-5`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
+checks passing; slack and clocks fail, record failed only because the
+recorded figures were still route-3's, and electrical is open under its
+pending row. Their causes, from runs/route_5.rst:
 
-- Setup at SS misses by 38.7 ps on 33 endpoints. The worst paths run from
-  the pager's walk select into the walk registers and from the sampler's
-  select into its sample registers, long fan-outs across the visibility
-  buffer that they read. The ECO's later settings, which reached -3.3 ps
-  on route-2's database, were not in this run.
-- Hold in the shift and capture modes misses by 24.1 ps at SS on one
-  endpoint, ``rst_n`` into the first synchronizer stage of clk. The
-  functional SDC drops the hold check on the reset ports, so no repair saw
-  that the test modes, which time ``rst_n`` as a synchronous input, need
-  more delay there. The flow's repair now sees it (b9317f0).
-- Port skew at SS is 82.0 ps against 44.5 ps, on 515 port registers, from
-  the early through-bus stage-one gate (Clock tree). It is 72.5 ps at TT
-  and 66.5 ps at FF. The ECO's delay of early gated groups (b9317f0) is
-  the fix, not yet run.
-- 36 pins are over the 320 ps slew limit at SS, led by a repeater on a long
-  wire (``wire17208``, 0.57 ns), which repair_design in the ECO left.
-- The record check fails only because the recorded figures are still
-  those of ``route-2``.
+- Setup at SS misses by 66.7 ps on 20 endpoints. The worst paths run from
+  the pager's walk select, whose logic lies on both sides of the visibility
+  buffer that it reads: two select nets carry about 40 um of wire each and
+  add 312 and 163 ps once extracted. The ECO times the nets that it creates
+  by wire-load models and routed them 97 ps worse than it estimated. The
+  fix the findings point to is placement (the pager beside the buffer),
+  which is not made.
+- Port skew is 74.5 ps at SS on 2 port registers, 66.1 ps at TT and
+  61.1 ps at FF on 1, all in visibility entry 1's late leaves (Clock tree).
+- Clock-pin slew at TT is 68.1 ps on 2 pins of visibility entry 2, on the
+  same leaves.
+- 59 pins are over the 320 ps slew limit at SS, most of them the D pins of
+  through-bus stage two (0.52 ns).
+- Hold passes at every corner in all three modes; the test-mode hold miss
+  of route-3 is closed.
 
-The design review's T1 and T3 also stay open after ``route-3``: the SRAM
-clocks still land after most registers, and the tree stage's hold margin
-has not been set from the routed shift. After the run, the views were
-built from ``route-3``'s final database and ``make check-views`` passed on
-them (integration notes, Views).
+The design review's T1 and T3 also stay open: the SRAM clocks still land
+after most registers, and the tree stage's hold margin has not been set
+from the routed shift. The views were last built from ``route-3``'s final
+database, where ``make check-views`` passed on them (integration notes,
+Views); they have not been built from route-5's.

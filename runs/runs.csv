@@ -29,3 +29,5 @@ cts-tb,00bb1ec,clock tree (trial; 30 ohm clock wire),2,,-0.3,-0.3,0.0,,,,runs/ct
 cts-tc,00bb1ec,clock tree (trial; 30 ohm wire and buffer distance 60),2,,-5.9,-28.7,0.0,,,,runs/cts_trials.rst
 route-4,00bb1ec,clean make signoff stopped after global route (repair margins),2,,-115.6,-8471.4,-44.1,0,,,runs/route_4.rst
 grt-td,b8a0587,global route (trial on cts-ta tree; no repair margins),2,,-45.8,-579.3,6.0,0,,,runs/route_4.rst
+route-5,2cb51eb,clean make signoff: GDS and whole sign-off,2,91952,-66.7,-426.0,7.9,0,0,13276,runs/route_5.rst
+eco-te,2cb51eb,ECO (trial on route-5 routing; placement estimate under the extraction),2,,-59.6,-541.6,10.0,0,0,,runs/route_5.rst
