@@ -308,6 +308,7 @@ pending row. Their causes, from runs/route_5.rst:
 
 The design review's T1 and T3 also stay open: the SRAM clocks still land
 after most registers, and the tree stage's hold margin has not been set
-from the routed shift. The views were last built from ``route-3``'s final
-database, where ``make check-views`` passed on them (integration notes,
-Views); they have not been built from route-5's.
+from the routed shift. The views were built from ``route-5``'s final
+database by ``make views`` in the same clone, and ``make check-views``
+passed on them (1,716 ports of ``pqs.v`` in the LEF and both Liberty
+files, two instances linked; integration notes, Views).

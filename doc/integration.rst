@@ -12,9 +12,12 @@ These notes give what the chip integration needs to place, connect, time
 and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
-every such figure here is from ``route-3``, the latest routed database,
-and from the views built from it. The block is not signed off yet (see
-Open items), so the views will be built again from a later run.
+every such figure here is from ``route-3`` and from the views built from
+it, unless ``route-5`` is named. ``route-5`` (runs/route_5.rst) is the
+latest routed database; its views were built and read by ``make
+check-views``, but the figures in these notes were not read again from
+them. The block is not signed off yet (see Open items), so the views will
+be built again from a later run.
 
 Outline and pins
 ----------------
@@ -335,20 +338,21 @@ that sign-off found, -81.3 ps, with no name left unmatched, on
 Open items
 ----------
 
-The block is not signed off. Sign-off of ``route-3`` says ``SIGNOFF FAIL``,
+The block is not signed off. Sign-off of ``route-5`` says ``SIGNOFF FAIL``,
 and its views show a layout that still misses these targets, so the final
 views will differ from them:
 
-- Setup at SS misses by 38.7 ps on 33 endpoints, in the pager's and the
-  sampler's select paths.
-- In the shift and capture modes, hold misses by 24.1 ps at SS from
-  ``rst_n`` into the first stage of its clk synchronizer, since no repair
-  in ``route-3`` saw the test modes' hold on the reset ports.
-- The port registers' clocks spread 82.0 ps at SS against the 44.5 ps that
-  the port budgets allow, because the through-bus stage-one registers are
-  clocked 47 to 51 ps before the mean. The port arcs of the models will
-  move when that is fixed.
-- 36 pins are over the 320 ps slew limit at SS.
+- Setup at SS misses by 66.7 ps on 20 endpoints, in the pager's walk
+  select paths.
+- The port registers' clocks spread 74.5 ps at SS against the 44.5 ps that
+  the port budgets allow, on two registers of visibility entry 1 clocked
+  late. The through-bus registers are within the limit since ``route-5``.
+  The port arcs of the models will move when the rest is fixed.
+- Two register clock pins reach 68.1 ps of slew at TT against 60 ps.
+- 59 pins are over the 320 ps slew limit at SS, most of them the inputs of
+  the through-bus stage-two registers.
+- Hold passes in every mode at SS, TT and FF in ``route-5``, the test
+  modes' hold on ``rst_n`` included.
 - The block's share of the drop is set from ``route-3`` (see Supply), and
   a later run will measure it again.
 - Whether the two through buses are chained, and at what spacing, is the
