@@ -1,15 +1,15 @@
 name,figure,value
 pqs,bench_lane_cycles_per_sample,32
-pqs,cell_area_um2,13251.6
+pqs,cell_area_um2,13276.3
 pqs,core_area_um2,34577.9
 pqs,die_area_um2,36397.5
 pqs,excepted_endpoints,362
 pqs,exceptions,22
-pqs,hold_slack_ns,-0.024066
+pqs,hold_slack_ns,0.007864
 pqs,max_delays_ns,13.389
 pqs,period_ns,0.889
-pqs,power_mw,88.1263
-pqs,setup_slack_ns,-0.0387
+pqs,power_mw,88.3998
+pqs,setup_slack_ns,-0.06673
 pqs,synth_cells,81129
 pqs,timed_endpoints,82322
-pqs,wire_length_um,743845
+pqs,wire_length_um,749037
