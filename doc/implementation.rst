@@ -286,9 +286,9 @@ Open items
 ----------
 
 ``route-5`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
-checks passing; slack and clocks fail, record failed only because the
-recorded figures were still route-3's, and electrical is open under its
-pending row. Their causes, from runs/route_5.rst:
+checks passing; slack and clocks fail, record failed because setup and
+hold moved by more than its tolerance from route-3's recorded figures, and
+electrical is open under its pending row. Their causes, from runs/route_5.rst:
 
 - Setup at SS misses by 66.7 ps on 20 endpoints. The worst paths run from
   the pager's walk select, whose logic lies on both sides of the visibility

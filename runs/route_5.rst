@@ -28,9 +28,14 @@ finish, GDS      7 min
 ================ ======= =================================================
 
 Sign-off says ``SIGNOFF FAIL``, with 25 checks passing. Slack and clocks
-fail, record fails because runs/signoff.csv held route-3's figures, and
-electrical is open under its pending row::
+fail, and electrical is open under its pending row. Record fails because
+setup and hold moved by more than its 17.8 ps tolerance from route-3's
+recorded figures (-66.7 against -38.7 ps, and 7.9 against -24.1 ps); a
+second ``signoff run --record`` in the same clone then wrote route-5's
+figures to runs/signoff.csv, with the same figures::
 
+  fail hold_slack_ns: 0.007864, recorded as -0.024066 (within 0.0178)
+  fail setup_slack_ns: -0.06673, recorded as -0.0387 (within 0.0178)
   fail pending/hold/*: nothing fails under the pending row pqs:slack:hold/*: remove the row
   fail setup/func/SS: -0.06673 ns (at least 0), u_pager.pager_select[0]$_SDFFE_PN0P_/QN to u_pager.walk_camera_q[0]$_SDFFE_PN0P_/D; 20 of 26695 endpoints miss, by 0.426 ns in all
   fail slew/func/TT: 68.101 ps (at most 60), u_visibility.gen_entry[2].result_q[23]$_DFF_P_/CLK; 2 of 12896 pins over

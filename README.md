@@ -26,8 +26,9 @@ Nothing is signed off, and there is no release. Run `route-5`
 (runs/route_5.rst) is one `make signoff` that ran in one go from a clean
 clone of commit 2cb51eb. Its whole `signoff run` gives SIGNOFF FAIL with 25
 checks passing: slack and clocks fail, electrical is open under its pending
-row, and record failed only because runs/signoff.csv still held route-3's
-figures, which `--record` has since replaced with route-5's. Our own checks
+row, and record failed because setup (-66.7 ps) and hold (7.9 ps) moved by
+more than its 17.8 ps tolerance from route-3's recorded -38.7 and -24.1 ps;
+`--record` has since written route-5's figures to runs/signoff.csv. Our own checks
 all pass on its final database. The flow on main is route-5's; only
 records, documents and the pending list changed after 2cb51eb.
 
