@@ -156,7 +156,7 @@ global-route: $(FLOW_DIR)/reports/global_route.txt
 # Clock trees for clk and hclk, SRAM clocks on the register tree, timing
 # repair at SS and FF
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/detail_place.hash FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+	$(call hash_inputs,$< flow/cts.tcl flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash $(FLOW_DIR)/detail_place.odb
 	$(call openroad_stage,cts)
@@ -174,7 +174,7 @@ route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/global_route.txt
 
 # Timing ECO on the extracted routed database, with incremental routing
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.hash FORCE
-	$(call hash_inputs,$< flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+	$(call hash_inputs,$< flow/eco.tcl flow/corners.tcl flow/clock_groups.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash $(FLOW_DIR)/route.odb
 	$(call openroad_stage,eco)

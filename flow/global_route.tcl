@@ -25,7 +25,11 @@ report_corners global_route_before_repair
 # of setup in hand (route-4) they inserted 961 buffers where 529 served, and
 # the legalization and rerouting after them left setup at -115.6 ps and FF
 # hold at -44.1 ps, against -45.8 ps and a pass without (runs/route_4.rst).
-repair_design
+# Slew alone keeps 25% in hand: the through-bus hop nets across the bank
+# read 256 ps here and over 320 ps once extracted in route-5, and on a
+# global route of route-5's design this margin cleared all 158 slew
+# violations with setup no worse and hold unchanged (runs/route_6.rst).
+repair_design -slew_margin 25
 if {$::env(ROUTE_REPAIR) eq "full"} {
   repair_timing -setup -setup_margin 0 -verbose
   repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
@@ -35,10 +39,26 @@ if {$::env(ROUTE_REPAIR) eq "full"} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Second round
+# The repair estimates the nets that it changes until they are routed: in
+# route-5 it ended at -15.0 ps by its own estimate and stood at -45.8 ps
+# once those nets were routed again. Repaired once more after a global
+# route of its own, route-5's design went from -79.4 ps to -6.0 ps with the
+# changed nets routed again (runs/route_6.rst, trial round2).
+if {$::env(ROUTE_REPAIR) eq "full"} {
+  report_corners global_route_first
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair2.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
 report_corners global_route
 
 save_stage global_route
