@@ -79,16 +79,6 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustm
 set block [ord::get_db_block]
 
 # Timing before
-# The placement estimate goes first and the extraction over it. The repair
-# has no extracted wire for a net whose pins it changes, and with the
-# extraction alone such nets are timed by wire-load models (EST-0027): a
-# second pass of this stage on route-5's result estimated +30.1 ps and
-# measured -81.6 ps once routed, on a worst path whose cells it had not
-# changed. With the placement estimate under the extraction such nets are
-# estimated from their pins; on route-5's routing that gave -59.6 ps
-# against -66.7 ps and 41 slew pins against 59 (trial eco-te,
-# runs/route_5.rst and runs/route_6.rst).
-estimate_parasitics -placement
 read_extracted route
 report_corners eco_before
 set before [worst_slacks]
