@@ -469,7 +469,10 @@ added to the rows after the review (runs/route_5.rst).
      - Open. The late visibility leaves need shorter subtrees, which a
        delay ahead of a gate cannot give. The port skew check is expected
        to fail on them until then. route-5: 74.5 ps at SS on 2 of 2,382
-       port registers, both in visibility entry 1.
+       port registers, both in visibility entry 1. route-6: 81.3 ps on 1.
+       A copy of a long level-2 net's buffer for its far sinks, beside the
+       buffer or at the sinks, did not pull them in at global route
+       (trials c6 and c6b, runs/route_6.rst).
      - Port skew of ``route-5``. Nothing before sign-off compares port
        registers with the limit.
    * - T19
@@ -544,7 +547,11 @@ added to the rows after the review (runs/route_5.rst).
      - Open. After the pass, route and extract the changed clock nets
        before the ECO's repairs. route-5's ECO estimated +30.1 ps and
        measured -66.7 ps, and two visibility entry 2 clock pins reached
-       68.1 ps at TT.
+       68.1 ps at TT. route-6's estimated +30.1 ps and measured -2.1 ps
+       from a better start (-26.4 ps). A second pass (trial eco2) and a
+       global-route estimate under the extraction (trial eco-g, RSZ-0074)
+       did not help, and a placement estimate under it stopped route-6's
+       first ECO attempt with GRT-0703 (runs/route_6.rst).
      - The ``eco:`` delay lines, setup and clock-pin slew at TT of
        ``route-5``.
    * - T25
@@ -598,5 +605,8 @@ added to the rows after the review (runs/route_5.rst).
      - Open. A wire-length limit on the repair, or a fix for that net,
        if ``route-5`` still shows it. route-5 shows 59 slew pins at SS,
        led by the through-bus stage-two D pins (0.52 ns); ``wire17208``
-       is not among them.
+       is not among them. Since 810f68b global route keeps 25% of slew in
+       hand, and route-6 has 6 pins over, led by two 100 um BUFx16f
+       repeater hops (``wire18352/A``, 0.357 ns) that the ECO's repair
+       left.
      - Slew at SS in ``route-5``.

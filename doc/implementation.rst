@@ -6,12 +6,13 @@ LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
-how far it is closed. Its figures come from ``route-5``, one
-``make signoff`` from a clean clone of commit 2cb51eb (RTL frozen at
-3b56ffb), and from ``route-3`` (commit b6e4915) before it, and each one
-names its run. Where a decision was taken on an earlier run, that run is
-named with it. The run records in ``runs/`` give the tool lines behind
-every figure, and runs/route_5.rst is the record of the reference run.
+how far it is closed. Its figures come from ``route-6``, one
+``make signoff`` of the flow of commit 810f68b in a clean clone (RTL frozen
+at 3b56ffb), and from ``route-5`` (commit 2cb51eb) and ``route-3`` (commit
+b6e4915) before it, and each one names its run. Where a decision was taken
+on an earlier run, that run is named with it. The run records in ``runs/``
+give the tool lines behind every figure, and runs/route_6.rst is the
+record of the reference run.
 
 Synthesis and size
 ------------------
@@ -187,7 +188,12 @@ buffer that drives leaf buffers up to 79 um away, and the routed clock
 reaches them up to 534.4 ps at SS against a median of 419.1 ps (``make
 check-clocks`` on route-5's final database); two of their clock pins reach
 68.1 ps of slew at TT. A clock-wire model of 30 ohm a micron for the
-builder did not shorten that tail (trials cts-tb and cts-tc).
+builder did not shorten that tail (trials cts-tb and cts-tc), and neither
+did a copy of a long level-2 net's buffer for its far sinks, beside the
+buffer or at those sinks (trials c6 and c6b, runs/route_6.rst). The tree
+of ``route-6`` is route-5's; on its final database clk reaches the
+registers from 364.7 to 526.3 ps at SS, mean 416.0 ps (``make
+check-clocks``).
 
 Routing
 -------
@@ -210,6 +216,17 @@ slew, 10% capacitance and 15 ps of setup in hand, inserted 961 buffers
 instead of 529, and ended global route at -115.6 ps of setup and -44.1 ps
 of FF hold, so it was stopped and the margins taken out
 (runs/route_4.rst).
+
+Since commit 810f68b the stage keeps 25% of slew in hand in its
+``repair_design``, and once its first repairs are routed again it repairs
+setup and hold a second time and routes those nets again too. On route-5's
+estimate the through-bus hop nets read 256 ps of slew, under the limit, and
+over 320 ps once extracted; the repair had also ended at -15.0 ps by its
+own estimate and at -45.8 ps once its nets were routed. In ``route-6`` the
+first repair inserted 1,128 buffers in 658 nets for slew and ended at
+-92.3 ps, and the second took setup to -14.0 ps with hold met at SS and FF
+(15.0 ps at FF), in 29 minutes in all. The extraction at the ECO's start
+then read -26.4 ps against route-5's -99.3 ps (runs/route_6.rst).
 
 ECO stage
 ---------
@@ -252,7 +269,16 @@ and 1,257 nets routed again, in 27 minutes. It had estimated +30.1 ps after
 the repair: the nets that it creates are timed by wire-load models until
 they are routed (EST-0027). A trial with a placement estimate under the
 extraction (``eco-te``) estimated +16.0 ps and measured -59.6 ps
-(runs/route_5.rst).
+(runs/route_5.rst). Taken into the stage for ``route-6`` (commit 793e74e),
+that change stopped the stage in its setup repair with GRT-0703, and it was
+taken out again (640e55b).
+
+In ``route-6`` the stage, as in route-5, took setup at SS from -26.4 to
+-2.1 ps on its own extractions and kept hold met at SS and FF (8.2 ps), with
+90 cells inserted, 220 resized and 786 nets routed again, in 20 minutes. It
+found 6 electrical violations before its repair, against 146 in route-5. A
+second pass of the stage on route-5's result (trial ``eco2``) estimated
++30.1 ps and measured -81.6 ps, so the flow has one pass.
 
 Sign-off against the targets
 ----------------------------
@@ -261,23 +287,26 @@ Every figure below is from the whole ``signoff run`` on the named run's
 final database or from our own checks on it. The SRAM views are typical
 only, so every timing figure is an estimate.
 
-=============================== =================== ======================== ========================== ==========================
-Target                          Specification       ``route-2``              ``route-3``                ``route-5`` (final run)
-=============================== =================== ======================== ========================== ==========================
-setup at SS, func               no negative slack   -81.3 ps, TNS -3.05 ns   -38.7 ps, TNS -0.30 ns     -66.7 ps, TNS -0.43 ns
-hold at SS, TT, FF, func        no negative slack   pass, -20.6 ps, -31.1 ps pass, pass, pass           pass, pass, pass
-hold at SS, TT, FF, test modes  no negative slack   within the hold miss     -24.1, -18.8, -12.8 ps     pass, pass, pass
-port skew at SS                 44.5 ps             87.9 ps                  82.0 ps, 515 registers     74.5 ps, 2 registers
-clock-pin slew at TT            60 ps               134.5 ps                 57.9 ps                    68.1 ps, 2 pins
-slew and capacitance            Liberty and SDC     113 and 1 pins over      36 and 0 pins over         59 and 0 pins over
-static IR drop, VDD and VSS     2%                  2.42%, 2.75%             1.07%, 0.97%               0.98%, 1.00%
-DRC, routing, LVS               clean               pass                     pass                       pass
-SLVT share                      at most 28%         4.50%                    4.97%                      5.05%
-slice registers moved           none                none of 2,626            none of 2,626              none of 2,626
-scan chains                     at most 500 flops   27, at most 494          27, at most 494            27, at most 494
-cells after routing             about 52,000        99,281                   91,656                     91,952
-power on the workload           figure only         89.0 mW                  88.1 mW                    88.4 mW
-=============================== =================== ======================== ========================== ==========================
+=============================== =================== ========================== ========================== ==========================
+Target                          Specification       ``route-3``                ``route-5``                ``route-6`` (final run)
+=============================== =================== ========================== ========================== ==========================
+setup at SS, func               no negative slack   -38.7 ps, TNS -0.30 ns     -66.7 ps, TNS -0.43 ns     -2.1 ps, TNS -0.002 ns
+hold at SS, TT, FF, func        no negative slack   pass, pass, pass           pass, pass, pass           pass, pass, pass
+hold at SS, TT, FF, test modes  no negative slack   -24.1, -18.8, -12.8 ps     pass, pass, pass           pass, pass, pass
+port skew at SS                 44.5 ps             82.0 ps, 515 registers     74.5 ps, 2 registers       81.3 ps, 1 register
+clock-pin slew at TT            60 ps               57.9 ps                    68.1 ps, 2 pins            69.5 ps, 1 pin
+slew and capacitance            Liberty and SDC     36 and 0 pins over         59 and 0 pins over         6 and 0 pins over
+static IR drop, VDD and VSS     2%                  1.07%, 0.97%               0.98%, 1.00%               0.97%, 1.02%
+DRC, routing, LVS               clean               pass                       pass                       pass
+SLVT share                      at most 28%         4.97%                      5.05%                      5.04%
+slice registers moved           none                none of 2,626              none of 2,626              none of 2,626
+scan chains                     at most 500 flops   27, at most 494            27, at most 494            27, at most 494
+cells after routing             about 52,000        91,656                     91,952                     92,550
+power on the workload           figure only         88.1 mW                    88.4 mW                    88.9 mW
+=============================== =================== ========================== ========================== ==========================
+
+``route-2`` had -81.3 ps of setup, port skew of 87.9 ps, 113 slew pins over
+and IR drop of 2.42% and 2.75%, on 99,281 cells (runs/route_2.rst).
 
 Against ``route-1``, ``route-2`` had taken setup from -137.3 to -81.3 ps,
 the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
@@ -285,30 +314,30 @@ the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 Open items
 ----------
 
-``route-5`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
-checks passing; slack and clocks fail, record failed because setup and
-hold moved by more than its tolerance from route-3's recorded figures, and
-electrical is open under its pending row. Their causes, from runs/route_5.rst:
+``route-6`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
+checks passing; clocks fail, slack and electrical are open under their
+pending rows, and record failed because setup moved by more than its
+tolerance from route-5's recorded figure. Their causes, from
+runs/route_6.rst:
 
-- Setup at SS misses by 66.7 ps on 20 endpoints. The worst paths run from
-  the pager's walk select, whose logic lies on both sides of the visibility
-  buffer that it reads: two select nets carry about 40 um of wire each and
-  add 312 and 163 ps once extracted. The ECO times the nets that it creates
-  by wire-load models and routed them 97 ps worse than it estimated. The
-  fix the findings point to is placement (the pager beside the buffer),
-  which is not made.
-- Port skew is 74.5 ps at SS on 2 port registers, 66.1 ps at TT and
-  61.1 ps at FF on 1, all in visibility entry 1's late leaves (Clock tree).
-- Clock-pin slew at TT is 68.1 ps on 2 pins of visibility entry 2, on the
-  same leaves.
-- 59 pins are over the 320 ps slew limit at SS, most of them the D pins of
-  through-bus stage two (0.52 ns).
-- Hold passes at every corner in all three modes; the test-mode hold miss
-  of route-3 is closed.
+- Setup at SS misses by 2.1 ps on one endpoint, ``u_sampler.sample_u_q[12]``,
+  launched by visibility entry 4's ``result_q[1]``, whose clock arrives at
+  498.5 ps through a leaf buffer that takes 132 ps (one of the late
+  visibility leaves below).
+- Port skew is 81.3 ps at SS, 72.1 ps at TT and 66.6 ps at FF on one port
+  register, visibility entry 1's ``result_q[7]`` (Clock tree). Copying a
+  long level-2 net's far sinks onto a second tree buffer did not pull these
+  leaves in (trials c6 and c6b).
+- Clock-pin slew at TT is 69.5 ps on one pin of visibility entry 2, on the
+  same leaves, in all three modes.
+- 6 pins are over the 320 ps slew limit at SS, TT and FF: about 100 um
+  repeater hops that global route's slew repair drove with BUFx16f, over
+  the limit once extracted, and one scan input.
+- Hold passes at every corner in all three modes.
 
 The design review's T1 and T3 also stay open: the SRAM clocks still land
 after most registers, and the tree stage's hold margin has not been set
-from the routed shift. The views were built from ``route-5``'s final
+from the routed shift. The views were built from ``route-6``'s final
 database by ``make views`` in the same clone, and ``make check-views``
 passed on them (1,716 ports of ``pqs.v`` in the LEF and both Liberty
 files, two instances linked; integration notes, Views).

@@ -13,7 +13,7 @@ and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
 every such figure here is from ``route-3`` and from the views built from
-it, unless ``route-5`` is named. ``route-5`` (runs/route_5.rst) is the
+it, unless a later run is named. ``route-6`` (runs/route_6.rst) is the
 latest routed database; its views were built and read by ``make
 check-views``, but the figures in these notes were not read again from
 them. The block is not signed off yet (see Open items), so the views will
@@ -338,20 +338,20 @@ that sign-off found, -81.3 ps, with no name left unmatched, on
 Open items
 ----------
 
-The block is not signed off. Sign-off of ``route-5`` says ``SIGNOFF FAIL``,
+The block is not signed off. Sign-off of ``route-6`` says ``SIGNOFF FAIL``,
 and its views show a layout that still misses these targets, so the final
 views will differ from them:
 
-- Setup at SS misses by 66.7 ps on 20 endpoints, in the pager's walk
-  select paths.
-- The port registers' clocks spread 74.5 ps at SS against the 44.5 ps that
-  the port budgets allow, on two registers of visibility entry 1 clocked
+- Setup at SS misses by 2.1 ps on one endpoint in the sampler, launched
+  from a late-clocked visibility register.
+- The port registers' clocks spread 81.3 ps at SS against the 44.5 ps that
+  the port budgets allow, on one register of visibility entry 1 clocked
   late. The through-bus registers are within the limit since ``route-5``.
   The port arcs of the models will move when the rest is fixed.
-- Two register clock pins reach 68.1 ps of slew at TT against 60 ps.
-- 59 pins are over the 320 ps slew limit at SS, most of them the inputs of
-  the through-bus stage-two registers.
-- Hold passes in every mode at SS, TT and FF in ``route-5``, the test
+- One register clock pin reaches 69.5 ps of slew at TT against 60 ps.
+- 6 pins are over the 320 ps slew limit at SS, TT and FF; the through-bus
+  stage-two inputs are within it since ``route-6``.
+- Hold passes in every mode at SS, TT and FF in ``route-6``, the test
   modes' hold on ``rst_n`` included.
 - The block's share of the drop is set from ``route-3`` (see Supply), and
   a later run will measure it again.

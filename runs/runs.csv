@@ -31,3 +31,9 @@ route-4,00bb1ec,clean make signoff stopped after global route (repair margins),2
 grt-td,b8a0587,global route (trial on cts-ta tree; no repair margins),2,,-45.8,-579.3,6.0,0,,,runs/route_4.rst
 route-5,2cb51eb,clean make signoff: GDS and whole sign-off,2,91952,-66.7,-426.0,7.9,0,0,13276,runs/route_5.rst
 eco-te,2cb51eb,ECO (trial on route-5 routing; placement estimate under the extraction),2,,-59.6,-541.6,10.0,0,0,,runs/route_5.rst
+round2,2cb51eb,global route (trial on route-5's global route: own route and a second repair),2,,-6.0,-6.0,-30.5,,,,runs/route_6.rst
+slewm,2cb51eb,global route (trial on route-5's global route: own route and slew repair with 25% margin),2,,-78.7,-4427.7,-30.9,,,,runs/route_6.rst
+c6,2cb51eb,clock tree and global route (trial on route-5 placement; far sinks on a copy of the tree buffer),2,,-39.0,-400.3,-2.1,,,,runs/route_6.rst
+c6b,2cb51eb,clock tree and global route (trial; copy at the far sinks and second global-route repair),2,,-10.9,-19.2,13.2,,,,runs/route_6.rst
+eco2,2cb51eb,ECO (trial; second pass on route-5's ECO result),2,,-81.6,-514.3,9.6,0,,,runs/route_6.rst
+route-6,810f68b,clean make signoff: GDS and whole sign-off (ECO run again after 793e74e's stopped),2,92550,-2.1,-2.1,7.4,0,0,13435,runs/route_6.rst
