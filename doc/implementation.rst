@@ -317,8 +317,10 @@ Open items
 ``route-6`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
 checks passing; clocks fail, slack and electrical are open under their
 pending rows, and record failed because setup moved by more than its
-tolerance from route-5's recorded figure. Their causes, from
-runs/route_6.rst:
+tolerance from route-5's recorded figure. The ``--record`` run that then
+wrote route-6's figures, with the pending list as committed, gave
+``SIGNOFF OPEN``: every miss below is under a pending row. Their causes,
+from runs/route_6.rst:
 
 - Setup at SS misses by 2.1 ps on one endpoint, ``u_sampler.sample_u_q[12]``,
   launched by visibility entry 4's ``result_q[1]``, whose clock arrives at

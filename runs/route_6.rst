@@ -42,7 +42,10 @@ The whole ``signoff run`` of ``make signoff`` gives ``SIGNOFF FAIL`` with
 pending rows; record fails because setup moved by more than its 17.8 ps
 tolerance from route-5's recorded figure. A ``signoff run --record`` in the
 same clone, with the pending list committed with this record, then wrote
-route-6's figures to runs/signoff.csv::
+route-6's figures to runs/signoff.csv and gave ``SIGNOFF OPEN pqs (not
+signed off): 25 passed; open: slack, clocks, electrical``: with the clock
+slew row covering every mode, each miss left is under a pending row and
+none fails outright. The lines of the ``make signoff`` run::
 
   fail setup_slack_ns: -0.002147, recorded as -0.06673 (within 0.0178)
   fail setup/func/SS: -0.002147 ns (at least 0), u_visibility.gen_entry[4].result_q[1]$_DFF_P_/QN to u_sampler.sample_u_q[12]$_DFFE_PP_/D; 1 of 26695 endpoints miss, by 0.002147 ns in all

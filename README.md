@@ -29,8 +29,10 @@ script back as at 810f68b, so `make signoff` ran again from the ECO on,
 with every earlier stage's inputs unchanged. Its whole `signoff run` gives
 SIGNOFF FAIL with 25 checks passing: clocks fail, slack and electrical are
 open under their rows in signoff/pending, and record failed because setup
-moved from route-5's recorded -66.7 ps; `--record` has since written
-route-6's figures to runs/signoff.csv. Our own checks all pass on its
+moved from route-5's recorded -66.7 ps. A `--record` run in the same
+clone, with the pending list as committed, then wrote route-6's figures to
+runs/signoff.csv and gave SIGNOFF OPEN (25 passed; slack, clocks and
+electrical open under their rows, none failing outright). Our own checks all pass on its
 final database. The flow on main is route-6's; records, documents and the
 pending list changed after it.
 
