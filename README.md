@@ -27,13 +27,14 @@ of commit 810f68b. Its ECO stage ran twice: the clone had been brought to
 793e74e, whose ECO change stopped with GRT-0703, and 640e55b put the ECO
 script back as at 810f68b, so `make signoff` ran again from the ECO on,
 with every earlier stage's inputs unchanged. Its whole `signoff run` gives
-SIGNOFF FAIL with 25 checks passing: clocks fail, slack and electrical are
-open under their rows in signoff/pending, and record failed because setup
-moved from route-5's recorded -66.7 ps. A `--record` run in the same
+SIGNOFF FAIL with 25 checks passing: clocks fail (the clock-slew row in
+signoff/pending then named the functional mode only, and shift and capture
+miss on the same pin), slack and electrical are open under their rows, and
+record failed because setup moved from route-5's recorded -66.7 ps. A `--record` run in the same
 clone, with the pending list as committed, then wrote route-6's figures to
 runs/signoff.csv and gave SIGNOFF OPEN (25 passed; slack, clocks and
-electrical open under their rows, none failing outright). Our own checks all pass on its
-final database. The flow on main is route-6's; records, documents and the
+electrical open under their rows, none failing outright). Our own checks
+all pass on its final database. The flow on main is route-6's; records, documents and the
 pending list changed after it.
 
 Against route-5, global route now keeps 25% of slew in hand and repairs
