@@ -54,12 +54,14 @@ ci:
 # Whole sign-off: the design from synthesis to GDS, the sign-off command on
 # it and our own checks. Every part runs even after one fails, and the
 # target fails unless sign-off gives SIGNOFF PASS and every check passes.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/pqs
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@$(MAKE) --no-print-directory gds
 	@status=0; \
-	signoff run signoff/pqs.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+	signoff run signoff/pqs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "signoff: not signed off"; status=1; }; \
 	for check in fourstate scan-shift check-slice check-cells check-clocks; do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \

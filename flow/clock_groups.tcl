@@ -153,6 +153,199 @@ namespace eval clock_groups {
     return $lines
   }
 
+  # Clock pin of each gate whose group arrives more than $threshold ps
+  # after the mean at SS moved up the tree, to the net ahead of one or more
+  # of the buffers that drive it, whichever leaves the group nearest the
+  # mean, and only if that net's driver lies within $reach um. The builder
+  # pads the tree ahead of a small gated tree to match the insertion it
+  # expects of the large ones, and it over-padded the far copies above: in
+  # a trial on route-6's placement five delay buffers ahead of the visibility
+  # entries' far copies put them 47 ps after the mean. Buffers left driving
+  # nothing go. Returns one line a gate moved.
+  proc advance_late_gates {threshold reach {refresh ""}} {
+    variable gate_cache
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    array unset gate_cache
+    lassign [gate_means] clock_mean means pins
+    # Every tap is chosen on the timing as it stands, then all move at once.
+    set moves {}
+    dict for {gate mean} $means {
+      set late [expr {$mean - $clock_mean}]
+      if {$late <= $threshold} continue
+      set inst [$block findInst $gate]
+      lassign [$inst getLocation] gx gy
+      set net [[$inst findITerm CLK] getNet]
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set now [output_arrival $driver]
+      set best ""
+      set best_error [expr {abs($late)}]
+      set hops 0
+      while {$hops < 8} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [$input getNet]
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        incr hops
+        lassign [$driver getLocation] dx dy
+        if {(abs($dx - $gx) + abs($dy - $gy)) / double($dbu) > $reach} continue
+        set gain [expr {$now - [output_arrival $driver]}]
+        if {abs($late - $gain) < $best_error} {
+          set best [list $net $hops]
+          set best_error [expr {abs($late - $gain)}]
+        }
+      }
+      if {$best ne ""} { dict set moves $gate $best }
+    }
+    dict for {gate move} $moves {
+      lassign $move net hops
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      set old [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      remove_idle_buffers $old
+    }
+    if {$refresh ne ""} { uplevel #0 $refresh }
+    set lines {}
+    dict for {gate move} $moves {
+      lassign $move net hops
+      lappend lines [format "%s from %.1f to %.1f ps at SS, %d buffers up the tree (mean %.1f ps)" \
+        $gate [dict get $means $gate] [pins_mean [dict get $pins $gate]] $hops $clock_mean]
+    }
+    array unset gate_cache
+    return $lines
+  }
+
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+  }
+
+  # Clock arrival at SS at the output of a buffer, in ps
+  proc output_arrival {inst} {
+    sta::worst_slack_cmd max
+    set pin [get_pins [$inst getName]/Y]
+    return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow] * 1e12}]
+  }
+
+  # Buffers whose output reaches nothing, and the ones ahead of them that
+  # are left driving nothing in turn
+  proc remove_idle_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+
+  # Far register groups of a clock gate
+  # A gate's registers can sit in two places far apart: each visibility
+  # entry keeps 270 registers east of x = 125 um and nine (result_q[0] to
+  # [8], read by the result port) at x = 83 um, and the tree the builder
+  # made for the whole box reached those nine through level-2 nets of 60 fF
+  # with 165 to 234 ps of slew, which made them the block's latest port
+  # registers (runs/route_6.rst). Registers within $link um of each other
+  # form one group; each group of at least $min_regs registers whose
+  # centroid lies more than $far um from the largest group's gets a copy of
+  # the gate, with the same inputs, and the builder makes it a tree of its
+  # own. The copy is the same cell on the same enable, so every register
+  # keeps its clock function. Returns one line a copy.
+  proc split_far_groups {link far min_regs suffix} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set link [expr {$link * $dbu}]
+    set lines {}
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+    foreach gate $gates {
+      set gclk [[$gate findITerm GCLK] getNet]
+      set sinks {}
+      set points {}
+      foreach iterm [$gclk getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks $iterm
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set count [llength $sinks]
+      if {$count < 2} continue
+      # Groups by single linkage, with a union-find over the sinks
+      set parent {}
+      for {set i 0} {$i < $count} {incr i} { lappend parent $i }
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] xi yi
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          lassign [lindex $points $j] xj yj
+          if {abs($xi - $xj) + abs($yi - $yj) > $link} continue
+          set a $i
+          while {[lindex $parent $a] != $a} { set a [lindex $parent $a] }
+          set b $j
+          while {[lindex $parent $b] != $b} { set b [lindex $parent $b] }
+          if {$a != $b} { lset parent $a $b }
+        }
+      }
+      set groups {}
+      for {set i 0} {$i < $count} {incr i} {
+        set root $i
+        while {[lindex $parent $root] != $root} { set root [lindex $parent $root] }
+        dict lappend groups $root $i
+      }
+      if {[dict size $groups] < 2} continue
+      set ranked {}
+      dict for {root members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach m $members {
+          lassign [lindex $points $m] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set n [llength $members]
+        lappend ranked [list $n [expr {$sum_x / $n}] [expr {$sum_y / $n}] $members]
+      }
+      set ranked [lsort -integer -decreasing -index 0 $ranked]
+      lassign [lindex $ranked 0] main_count main_x main_y
+      set copies 0
+      foreach group [lrange $ranked 1 end] {
+        lassign $group n x y members
+        set distance [expr {(abs($x - $main_x) + abs($y - $main_y)) / double($dbu)}]
+        if {$n < $min_regs || $distance <= $far} continue
+        incr copies
+        set name "[$gate getName]${suffix}$copies"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        if {$copy eq "NULL"} { error "clock_groups: cannot make $name" }
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create $block "[$gclk getName]${suffix}$copies"]
+        if {$net eq "NULL"} { error "clock_groups: cannot make the net of $name" }
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach m $members {
+          set iterm [lindex $sinks $m]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend lines [format "%s: %d of %d registers, %.1f um from the other %d, to %s" \
+          [$gate getName] $n $count $distance $main_count $name]
+      }
+    }
+    return $lines
+  }
+
   proc summary {group values} {
     set count [llength $values]
     return [format "%-64s %6d %7.1f %7.1f %7.1f %7.1f %7.1f" $group $count \

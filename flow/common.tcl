@@ -70,3 +70,45 @@ proc clock_port {net} {
   set clock_of_net($net) $port
   return $port
 }
+
+# Resized cells that keep a fixed site
+# Slice registers are FIRM, and legalization moves neither them nor their
+# FIRM neighbours. When a repair sizes one up (SDFHx1 to SDFHx2 is one site
+# wider) into the FIRM register beside it, the legalization's check fails:
+# a trial of the tree and global-route stages on route-6's placement
+# stopped with DPL-0033 on gen_lane[0]'s lerp_y_q[11] over accumulator_q[3].
+# Such a register goes back to the one-site-narrower SDFHx1 of the same
+# threshold voltage, one step at a time, until it no longer overlaps.
+# Returns one line a register.
+proc fit_firm_cells {} {
+  set db [ord::get_db]
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] $inst]
+  }
+  set lines {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 0} {$i + 1 < [llength $cells]} {incr i} {
+      set inst [lindex $cells $i 1]
+      set next [lindex $cells [expr {$i + 1}] 1]
+      set master [[$inst getMaster] getName]
+      set before $master
+      while {[[$inst getBBox] xMax] > [[$next getBBox] xMin]} {
+        if {![regexp {^SDFHx([2-9])_(ASAP7_75t_[A-Z]+)$} $master -> drive corner]} {
+          error "fit_firm_cells: [$inst getName] ($master) overlaps [$next getName], and it has no narrower size"
+        }
+        set smaller [$db findMaster SDFHx[expr {$drive - 1}]_$corner]
+        if {$smaller eq "NULL"} { error "fit_firm_cells: no SDFHx[expr {$drive - 1}]_$corner" }
+        $inst swapMaster $smaller
+        set master [$smaller getName]
+      }
+      if {$master ne $before} {
+        lappend lines "[$inst getName] from $before to $master beside [$next getName]"
+      }
+    }
+  }
+  return $lines
+}

@@ -13,6 +13,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Far register groups
+# A gate whose registers sit in groups far apart gets a copy for each far
+# group (clock_groups.tcl), before the gates move to their registers.
+set split_lines [::clock_groups::split_far_groups 15.0 45.0 3 _far]
+foreach line $split_lines { puts "cts: $line" }
+
 # Clock gates at their registers
 # A gate left beside its enable logic sends the gated clock back across the
 # block to the root of its subtree (the sampler's walk gate sat 20 um from
@@ -155,6 +161,13 @@ foreach line $sram_lines { puts "cts: $line" }
 estimate_parasitics -placement
 set gate_lines [::clock_groups::delay_early_gates 20.0 8.0 4 cts_clock_delay {estimate_parasitics -placement}]
 foreach line $gate_lines { puts "cts: $line" }
+# A group more than 20 ps late takes its clock from further up the tree,
+# from a buffer within 40 um of its gate. With 30 um, on route-6's
+# placement, entries 4 and 6's far copies found no tap (the nearest was
+# 37 um away) and were the latest registers at global route, 48 ps after
+# the median.
+set advance_lines [::clock_groups::advance_late_gates 20.0 40.0 {estimate_parasitics -placement}]
+foreach line $advance_lines { puts "cts: $line" }
 
 # Constraints with the built tree
 read_built_constraints
@@ -167,6 +180,7 @@ report_corners cts_before_repair
 repair_timing -setup -setup_margin 0 -verbose
 repair_hold -hold_margin 15 -verbose
 
+foreach line [fit_firm_cells] { puts "cts: $line" }
 detailed_placement
 check_placement -verbose
 global_connect
@@ -186,8 +200,12 @@ report_to cts.txt {
     foreach line [::clock_groups::report clk $corner] { puts $line }
   }
   foreach line $sram_lines { puts $line }
+  puts "\nclock gates copied for far register groups"
+  foreach line $split_lines { puts $line }
   puts "\nclock gates delayed"
   foreach line $gate_lines { puts $line }
+  puts "\nclock gates moved up the tree"
+  foreach line $advance_lines { puts $line }
   foreach corner {slow fast} {
     puts "\n$corner corner"
     report_clock_latency -scenes $corner

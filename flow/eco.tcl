@@ -77,11 +77,42 @@ read_built_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Load pins over $limit ps of slew at either corner, by name
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  set pins {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      dict set pins [lindex $line 0] 1
+    }
+  }
+  set_max_transition 320 [current_design]
+  return [dict keys $pins]
+}
+proc pin_named {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {$pin eq ""} { error "eco: no pin $name" }
+  return $pin
+}
 
 # Timing before
 read_extracted route
 report_corners eco_before
 set before [worst_slacks]
+# The repair below sizes its own changes on an estimate of each wire, which
+# reads global route's long repeater hops short: route-6's six slew misses
+# (wire18352/A at 357 ps at SS, the loads of wire17622 50 um from it) were
+# the same before and after it. The pins over 290 ps on the extraction are
+# taken here and get buffers after the repair. The limit is 320 ps; the
+# rest is kept in hand for the routing.
+set slew_pins [slew_violators 290]
 lassign [layout_snapshot] cells_before nets_before
 
 # Repair
@@ -120,6 +151,47 @@ set repaired [worst_slacks]
 puts [format "eco: estimated after repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [dict get $repaired {slow setup}] [dict get $repaired {slow hold}] [dict get $repaired {fast hold}]]
 
+# Slew at the far end of long wires
+# Each pin taken above that still exists gets a BUFx12f halfway between its
+# net's driver and the centroid of those pins on the net, one buffer a net.
+set slew_lines {}
+set by_net {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} continue
+  set net [sta::sta_to_db_net $net]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  dict lappend by_net [$net getName] $name
+}
+dict for {net_name names} $by_net {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $names {
+    set box [[sta::sta_to_db_inst [[pin_named $name] instance]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set n [llength $names]
+  set mid_x [expr {($x + $sum_x / $n) / 2.0 / $dbu}]
+  set mid_y [expr {($y + $sum_y / $n) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap name $names {pin_named $name}] -location [list $mid_x $mid_y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  lappend slew_lines [format "%s: %d pins over 290 ps (%s), buffer at (%.1f, %.1f)" $net_name $n [join $names " "] $mid_x $mid_y]
+}
+foreach line $slew_lines { puts "eco: $line" }
+
 # Legalize the new and resized cells only
 # A resized slice register is FIRM and keeps its site, so the cells that it
 # now overlaps are left free to move as well.
@@ -148,6 +220,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+foreach line [fit_firm_cells] { puts "eco: $line" }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -250,6 +323,8 @@ report_to eco.txt {
   puts "cells removed: $removed"
   puts "nets routed again: $changed"
   puts "router markers: $markers"
+  puts "buffers for slew at the far end of long wires: [llength $slew_lines]"
+  foreach line $slew_lines { puts "  $line" }
   puts [format "%-22s %10s %10s" "worst slack (ps)" before after]
   foreach key {{slow setup} {slow setup tns} {slow hold} {slow hold tns} {fast setup} {fast hold} {fast hold tns}} {
     puts [format "%-22s %10.1f %10.1f" $key [dict get $before $key] [dict get $after $key]]

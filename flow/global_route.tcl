@@ -37,6 +37,7 @@ if {$::env(ROUTE_REPAIR) eq "full"} {
 
 # The repaired nets are routed again, and only those.
 global_route -start_incremental
+foreach line [fit_firm_cells] { puts "global_route: $line" }
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -52,6 +53,7 @@ if {$::env(ROUTE_REPAIR) eq "full"} {
   repair_timing -setup -setup_margin 0 -verbose
   repair_hold -hold_margin 15 -max_buffer_percent 5 -verbose
   global_route -start_incremental
+  foreach line [fit_firm_cells] { puts "global_route: $line" }
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair2.rpt
   estimate_parasitics -global_routing
