@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_corner_libraries
-load_stage eco
+load_stage eco_vt
 
 # Filler cells
 # Only the plain fillers go in. The decap cells carry M1 shapes that can

@@ -48,7 +48,7 @@ define openroad_stage
 endef
 
 .PHONY: synth floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
-  check-floorplan-bad cts route eco finish gds gds-bad FORCE
+  check-floorplan-bad cts route eco eco-vt finish gds gds-bad FORCE
 
 # Synthesis
 # The hash takes the RTL list from design.json, not the file, so a change to
@@ -181,12 +181,22 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash $(FLOW_DIR)/route.odb
 
 eco: $(FLOW_DIR)/eco.odb
 
+# Last setup misses by threshold-voltage swaps on the extracted ECO result;
+# no placement or routing changes
+$(FLOW_DIR)/eco_vt.hash: $(FLOW_DIR)/eco.hash FORCE
+	$(call hash_inputs,$< flow/eco_vt.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.hash $(FLOW_DIR)/eco.odb
+	$(call openroad_stage,eco_vt)
+
+eco-vt: $(FLOW_DIR)/eco_vt.odb
+
 # Filler cells and the final database, then extraction and timing at both
 # corners
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco.hash FORCE
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco_vt.hash FORCE
 	$(call hash_inputs,$< flow/finish.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash $(FLOW_DIR)/eco_vt.odb
 	$(call openroad_stage,finish)
 
 finish: $(FLOW_DIR)/final.odb
