@@ -102,6 +102,66 @@ proc pin_named {name} {
   return $pin
 }
 
+# Register clock pins over $limit ps of slew at SS, each moved to another
+# leaf net of the same clock gate (or of the ungated tree) whose buffer lies
+# within $reach um of the register and whose output arrives within $window
+# ps of the register's present leaf buffer's, the nearest such. Returns a
+# list of {pin net line}; the pins move when the caller applies it.
+proc clock_pin_moves {limit reach window} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # Leaf nets: a buffer drives them and they reach register clock pins
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend leaves [::clock_groups::gate_of_net $net] [list $net $driver]
+  }
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set slew [expr {[get_property $pin slew_max]}]
+    if {$slew <= $limit} continue
+    set old_driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set old_driver [$other getInst] } }
+    if {$old_driver eq ""} continue
+    set old_arrival [::clock_groups::output_arrival $old_driver]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach leaf [dict get $leaves [::clock_groups::gate_of_net $net]] {
+      lassign $leaf candidate driver
+      if {$candidate eq $net} continue
+      lassign [$driver getLocation] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+      if {$distance >= $best_distance} continue
+      if {abs([::clock_groups::output_arrival $driver] - $old_arrival) > $window} continue
+      set best $candidate
+      set best_distance $distance
+    }
+    if {$best eq ""} {
+      lappend moves [list "" "" [format "%s/CLK: %.1f ps, no leaf within %.0f um and %.0f ps" [$inst getName] $slew $reach $window]]
+      continue
+    }
+    lappend moves [list $iterm $best [format "%s/CLK: %.1f ps on %s, to %s (%.1f um away)" \
+      [$inst getName] $slew [$net getName] [$best getName] $best_distance]]
+  }
+  return $moves
+}
+
 # Timing before
 read_extracted route
 report_corners eco_before
@@ -113,6 +173,15 @@ set before [worst_slacks]
 # taken here and get buffers after the repair. The limit is 320 ps; the
 # rest is kept in hand for the routing.
 set slew_pins [slew_violators 290]
+# Clock pins of registers: the limit is 60 ps at TT. route-7's one miss,
+# visibility entry 0's result_q[235], read 90.6 ps at SS and 81.7 ps at TT,
+# on a leaf buffer 30 um away that fed one other register; that buffer's
+# input came over 20 um of wire and its output arrived 35 to 40 ps after
+# its sibling leaves'. The next pins at SS read 70.4 ps and less, and
+# passed at TT. Pins over 72 ps at SS are taken here, on the extraction,
+# and move after the early gates are delayed; the repairs that follow see
+# the new clock.
+set clock_moves [clock_pin_moves 72.0 20.0 50.0]
 lassign [layout_snapshot] cells_before nets_before
 
 # Repair
@@ -127,6 +196,16 @@ global_route -start_incremental
 # buffers ahead of its gate's clock pin, one at a time, until it is within
 # 15 ps of the mean or has four.
 foreach line [::clock_groups::delay_early_gates 25.0 15.0 4 eco_clock_delay] { puts "eco: $line" }
+set clock_lines {}
+foreach move $clock_moves {
+  lassign $move iterm net line
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend clock_lines $line
+  puts "eco: clock pin $line"
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "eco: $electrical electrical violations before repair"
@@ -323,6 +402,8 @@ report_to eco.txt {
   puts "cells removed: $removed"
   puts "nets routed again: $changed"
   puts "router markers: $markers"
+  puts "register clock pins over 60 ps at SS: [llength $clock_lines]"
+  foreach line $clock_lines { puts "  $line" }
   puts "buffers for slew at the far end of long wires: [llength $slew_lines]"
   foreach line $slew_lines { puts "  $line" }
   puts [format "%-22s %10s %10s" "worst slack (ps)" before after]
