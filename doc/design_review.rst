@@ -466,13 +466,17 @@ added to the rows after the review (runs/route_5.rst).
        ``gen_entry[1].result_q[7]`` (472.2 and 475.9 ps against means of
        390.2 and 399.1 ps).
      - serious
-     - Open. The late visibility leaves need shorter subtrees, which a
-       delay ahead of a gate cannot give. The port skew check is expected
-       to fail on them until then. route-5: 74.5 ps at SS on 2 of 2,382
+     - Closed in route-7 (end of this cell). Before it: the late
+       visibility leaves needed shorter subtrees, which a delay ahead of a
+       gate cannot give, and the port skew check failed on them. route-5: 74.5 ps at SS on 2 of 2,382
        port registers, both in visibility entry 1. route-6: 81.3 ps on 1.
        A copy of a long level-2 net's buffer for its far sinks, beside the
        buffer or at the sinks, did not pull them in at global route
-       (trials c6 and c6b, runs/route_6.rst).
+       (trials c6 and c6b, runs/route_6.rst). Closed in route-7: each
+       entry's nine far registers get a copy of its clock gate and late
+       gates take their clock from further up the tree (commit 780e807),
+       and sign-off measured 34.4 ps at SS, 27.0 ps at TT and 24.1 ps at
+       FF, 0 of 2,382 port registers over (runs/route_7.rst).
      - Port skew of ``route-5``. Nothing before sign-off compares port
        registers with the limit.
    * - T19
@@ -551,7 +555,11 @@ added to the rows after the review (runs/route_5.rst).
        from a better start (-26.4 ps). A second pass (trial eco2) and a
        global-route estimate under the extraction (trial eco-g, RSZ-0074)
        did not help, and a placement estimate under it stopped route-6's
-       first ECO attempt with GRT-0703 (runs/route_6.rst).
+       first ECO attempt with GRT-0703 (runs/route_6.rst). route-7's ECO
+       estimated +30.1 ps and measured +10.5 ps; the stage ``eco_vt``
+       after it (commit 9a73cae) swaps threshold voltages, which move no
+       wire, for what setup the ECO leaves. The gap between the ECO's
+       estimate and its measurement stays.
      - The ``eco:`` delay lines, setup and clock-pin slew at TT of
        ``route-5``.
    * - T25
@@ -602,11 +610,15 @@ added to the rows after the review (runs/route_5.rst).
        that repair left it in both runs. A margin lowers the threshold,
        but it does not make the repair split a net it already left.
      - moderate
-     - Open. A wire-length limit on the repair, or a fix for that net,
-       if ``route-5`` still shows it. route-5 shows 59 slew pins at SS,
+     - Closed in route-7 (end of this cell). Before it: a wire-length
+       limit on the repair, or a fix for that net, if ``route-5`` still
+       showed it. route-5 shows 59 slew pins at SS,
        led by the through-bus stage-two D pins (0.52 ns); ``wire17208``
        is not among them. Since 810f68b global route keeps 25% of slew in
        hand, and route-6 has 6 pins over, led by two 100 um BUFx16f
        repeater hops (``wire18352/A``, 0.357 ns) that the ECO's repair
-       left.
+       left. Closed in route-7: the ECO takes the pins over 290 ps on the
+       extraction before its repair and buffers each such net halfway
+       (commit 780e807); route-7 has no pin over the slew or capacitance
+       limits at any corner, worst 0.289 ns (runs/route_7.rst).
      - Slew at SS in ``route-5``.

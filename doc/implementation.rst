@@ -6,13 +6,14 @@ LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
-how far it is closed. Its figures come from ``route-6``, one
-``make signoff`` of the flow of commit 810f68b in a clean clone (RTL frozen
-at 3b56ffb), and from ``route-5`` (commit 2cb51eb) and ``route-3`` (commit
-b6e4915) before it, and each one names its run. Where a decision was taken
-on an earlier run, that run is named with it. The run records in ``runs/``
-give the tool lines behind every figure, and runs/route_6.rst is the
-record of the reference run.
+how far it is closed. Its sign-off figures come from ``route-7b``
+(SIGNOFF PASS): run ``route-7``, one ``make signoff`` of commit 9a73cae in a
+clean clone (RTL frozen at 3b56ffb), continued from its ECO stage with
+commit 1e04d9e. Earlier figures come from ``route-6`` (810f68b),
+``route-5`` (2cb51eb) and ``route-3`` (b6e4915), and each one names its
+run. Where a decision was taken on an earlier run, that run is named with
+it. The run records in ``runs/`` give the tool lines behind every figure,
+and runs/route_7.rst is the record of the reference run.
 
 Synthesis and size
 ------------------
@@ -195,6 +196,31 @@ of ``route-6`` is route-5's; on its final database clk reaches the
 registers from 364.7 to 526.3 ps at SS, mean 416.0 ps (``make
 check-clocks``).
 
+The cause is where those registers sit (runs/route_7.rst). Each visibility
+entry keeps nine registers (``result_q[0]`` to ``[8]``, read by the result
+port) 91 to 93 um west of its other 270, and the builder, which roots a
+gated tree at the middle of its sinks' bounding box, reached those nine
+through level-2 nets with 165 to 186 ps of slew at the far leaf. Since
+commit 780e807 the tree stage first gives every group of at least three
+registers that lies more than 45 um from the largest group of its gate (15
+um linkage) a copy of that gate, on the same clock, enable and scan-enable
+nets, so that the builder makes it a tree of its own: 17 copies on
+route-6's placement. The builder then pads the gate tree ahead of a small
+gated tree to match the insertion that it expects of the large ones, and
+padded the copies too much (47 ps after the mean), so after the early gates
+are delayed, each gate whose group is more than 20 ps late takes its clock
+pin up the tree, past one or more buffers, to the tap within 40 um of the
+gate that leaves it nearest the mean. In trial split2 (taps within 30 um),
+on route-6's placement, global route then ended at -1.0 ps of setup with
+hold met, and clk spread from 356.4 to 446.9 ps at SS against route-6's
+370.9 to 502.2 ps. Equivalence with the copies passed in sign-off's equiv
+check on that trial's tree database.
+
+A repair that sizes a FIRM slice register up into the FIRM register beside
+it leaves an overlap that legalization cannot remove (DPL-0033 in trial
+split). Before every legalization in the tree, global-route and ECO stages,
+such a register goes back to a narrower SDFH of the same threshold voltage.
+
 Routing
 -------
 
@@ -280,6 +306,28 @@ found 6 electrical violations before its repair, against 146 in route-5. A
 second pass of the stage on route-5's result (trial ``eco2``) estimated
 +30.1 ps and measured -81.6 ps, so the flow has one pass.
 
+route-6's six slew misses were the same before and after that repair,
+which sizes its changes on an estimate that reads long repeater hops short.
+Since commit 780e807 the stage takes the load pins over 290 ps on the
+extraction before its repair and afterwards buffers each of those nets with
+a BUFx12f halfway between its driver and those pins. On route-6's routing
+(trial ``ecoslew``) no pin was left over the slew, capacitance or fanout
+limits, and setup ended at -5.4 ps.
+
+Threshold-voltage ECO
+---------------------
+
+What setup the ECO leaves is fixed by a stage of its own, ``eco_vt``
+(commit 9a73cae), between the ECO and finish. It extracts the ECO's
+database and swaps cells on the violating paths at SS to the next faster
+flavour of the same size (R to L to SL). In this kit the flavours share
+the site, the width and the pins, so no cell moves and no wire changes, and
+the extraction stays valid. A swap stays only if TNS at SS goes down, the
+worst slack gets no worse, and hold at SS and FF stays at or above the
+lower of 5 ps and its value before; the swaps aim 1 ps over zero. Clock
+tree cells and clock gates are left alone. On trial ecoslew's result two
+swaps took setup from -5.1 to +2.4 ps with hold unchanged, in 3 minutes.
+
 Sign-off against the targets
 ----------------------------
 
@@ -288,22 +336,28 @@ final database or from our own checks on it. The SRAM views are typical
 only, so every timing figure is an estimate.
 
 =============================== =================== ========================== ========================== ==========================
-Target                          Specification       ``route-3``                ``route-5``                ``route-6`` (final run)
+Target                          Specification       ``route-5``                ``route-6``                ``route-7b`` (reference)
 =============================== =================== ========================== ========================== ==========================
-setup at SS, func               no negative slack   -38.7 ps, TNS -0.30 ns     -66.7 ps, TNS -0.43 ns     -2.1 ps, TNS -0.002 ns
-hold at SS, TT, FF, func        no negative slack   pass, pass, pass           pass, pass, pass           pass, pass, pass
-hold at SS, TT, FF, test modes  no negative slack   -24.1, -18.8, -12.8 ps     pass, pass, pass           pass, pass, pass
-port skew at SS                 44.5 ps             82.0 ps, 515 registers     74.5 ps, 2 registers       81.3 ps, 1 register
-clock-pin slew at TT            60 ps               57.9 ps                    68.1 ps, 2 pins            69.5 ps, 1 pin
-slew and capacitance            Liberty and SDC     36 and 0 pins over         59 and 0 pins over         6 and 0 pins over
-static IR drop, VDD and VSS     2%                  1.07%, 0.97%               0.98%, 1.00%               0.97%, 1.02%
+setup at SS, func               no negative slack   -66.7 ps, TNS -0.43 ns     -2.1 ps, TNS -0.002 ns     +6.1 ps
+hold at SS, TT, FF, func        no negative slack   pass, pass, pass           pass, pass, pass           +19.5, +17.2, +0.47 ps
+hold at SS, TT, FF, test modes  no negative slack   pass, pass, pass           pass, pass, pass           as func
+port skew at SS                 44.5 ps             74.5 ps, 2 registers       81.3 ps, 1 register        34.5 ps, none over
+clock-pin slew at TT            60 ps               68.1 ps, 2 pins            69.5 ps, 1 pin             57.8 ps, none over
+slew and capacitance            Liberty and SDC     59 and 0 pins over         6 and 0 pins over          0 and 0 pins over
+static IR drop, VDD and VSS     2%                  0.98%, 1.00%               0.97%, 1.02%               1.02%, 1.00%
 DRC, routing, LVS               clean               pass                       pass                       pass
-SLVT share                      at most 28%         4.97%                      5.05%                      5.04%
+SLVT share                      at most 28%         5.05%                      5.04%                      5.09%
 slice registers moved           none                none of 2,626              none of 2,626              none of 2,626
 scan chains                     at most 500 flops   27, at most 494            27, at most 494            27, at most 494
-cells after routing             about 52,000        91,656                     91,952                     92,550
-power on the workload           figure only         88.1 mW                    88.4 mW                    88.9 mW
+cells after routing             about 52,000        91,952                     92,550                     92,181
+power on the workload           figure only         88.4 mW                    88.9 mW                    88.5 mW
+sign-off verdict                SIGNOFF PASS        FAIL                       FAIL                       PASS
 =============================== =================== ========================== ========================== ==========================
+
+``route-3`` had -38.7 ps of setup, port skew of 82.0 ps on 515 registers
+and 36 slew pins over (runs/route_3.rst); ``route-7``, route-7b's run
+before its ECO was repeated, failed only the clock-pin slew at TT, with
+81.7 ps on one pin (runs/route_7.rst).
 
 ``route-2`` had -81.3 ps of setup, port skew of 87.9 ps, 113 slew pins over
 and IR drop of 2.42% and 2.75%, on 99,281 cells (runs/route_2.rst).
@@ -314,32 +368,22 @@ the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 Open items
 ----------
 
-``route-6`` is not signed off. Sign-off says ``SIGNOFF FAIL`` with 25
-checks passing; clocks fail, slack and electrical are open under their
-pending rows, and record failed because setup moved by more than its
-tolerance from route-5's recorded figure. The ``--record`` run that then
-wrote route-6's figures, with the pending list as committed, gave
-``SIGNOFF OPEN``: every miss below is under a pending row. Their causes,
-from runs/route_6.rst:
+``route-7b`` is signed off: ``SIGNOFF PASS pqs: 28 passed``, and our own
+checks pass on its final database (runs/route_7.rst). What is not done:
 
-- Setup at SS misses by 2.1 ps on one endpoint, ``u_sampler.sample_u_q[12]``,
-  launched by visibility entry 4's ``result_q[1]``, whose clock arrives at
-  498.5 ps through a leaf buffer that takes 132 ps (one of the late
-  visibility leaves below).
-- Port skew is 81.3 ps at SS, 72.1 ps at TT and 66.6 ps at FF on one port
-  register, visibility entry 1's ``result_q[7]`` (Clock tree). Copying a
-  long level-2 net's far sinks onto a second tree buffer did not pull these
-  leaves in (trials c6 and c6b).
-- Clock-pin slew at TT is 69.5 ps on one pin of visibility entry 2, on the
-  same leaves, in all three modes.
-- 6 pins are over the 320 ps slew limit at SS, TT and FF: about 100 um
-  repeater hops that global route's slew repair drove with BUFx16f, over
-  the limit once extracted, and one scan input.
-- Hold passes at every corner in all three modes.
+- No release run. Release 1.0 needs one ``make signoff`` in one go from a
+  clean clone of the release commit, ``make views`` after it and
+  ``signoff run --release``. route-7b reused route-7's stages up to
+  detailed route (same inputs by hash, same thread count).
+- Thin margins: hold at FF +0.47 ps on ``u_sampler.read_word_q[1]`` into
+  bank 3's SRAM ``addr_in[1]`` (the fakeram views are typical only, so this
+  is an estimate), clock-pin slew at TT 57.8 of 60 ps, setup at SS +6.1 ps.
+- The ECO's estimate and its measurement still differ (estimated +30.1 ps,
+  measured +10.5 ps in route-7; design review T24).
+- The ECO's report line for moved clock pins says "over 60 ps at SS",
+  while the rule takes pins over 72 ps.
 
 The design review's T1 and T3 also stay open: the SRAM clocks still land
 after most registers, and the tree stage's hold margin has not been set
-from the routed shift. The views were built from ``route-6``'s final
-database by ``make views`` in the same clone, and ``make check-views``
-passed on them (1,716 ports of ``pqs.v`` in the LEF and both Liberty
-files, two instances linked; integration notes, Views).
+from the routed shift. The views were built from ``route-7b``'s final
+database by ``make views`` in the same clone (integration notes, Views).

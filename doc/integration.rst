@@ -13,11 +13,11 @@ and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
 every such figure here is from ``route-3`` and from the views built from
-it, unless a later run is named. ``route-6`` (runs/route_6.rst) is the
-latest routed database; its views were built and read by ``make
-check-views``, but the figures in these notes were not read again from
-them. The block is not signed off yet (see Open items), so the views will
-be built again from a later run.
+it, unless a later run is named. ``route-7b`` (runs/route_7.rst) is the
+latest routed database and is signed off (SIGNOFF PASS); its views were
+built and read by ``make check-views``, but the figures in these notes
+were not read again from them. The block is not released yet (see Open
+items), so the views will be built again from the release run.
 
 Outline and pins
 ----------------
@@ -338,21 +338,18 @@ that sign-off found, -81.3 ps, with no name left unmatched, on
 Open items
 ----------
 
-The block is not signed off. Sign-off of ``route-6`` says ``SIGNOFF FAIL``,
-and its views show a layout that still misses these targets, so the final
-views will differ from them:
+The block is signed off on ``route-7b`` but not released. Its views show
+a layout that meets every sign-off target:
 
-- Setup at SS misses by 2.1 ps on one endpoint in the sampler, launched
-  from a late-clocked visibility register.
-- The port registers' clocks spread 81.3 ps at SS against the 44.5 ps that
-  the port budgets allow, on one register of visibility entry 1 clocked
-  late. The through-bus registers are within the limit since ``route-5``.
-  The port arcs of the models will move when the rest is fixed.
-- One register clock pin reaches 69.5 ps of slew at TT against 60 ps.
-- 6 pins are over the 320 ps slew limit at SS, TT and FF; the through-bus
-  stage-two inputs are within it since ``route-6``.
-- Hold passes in every mode at SS, TT and FF in ``route-6``, the test
-  modes' hold on ``rst_n`` included.
+- Setup passes at SS with +6.1 ps, and hold in every mode with +0.47 ps at
+  FF, into an SRAM address pin; the SRAM arcs are typical-only estimates.
+- The port registers' clocks are within 34.5 ps of the mean at SS (limit
+  44.5 ps), so the port budgets hold as stated.
+- Register clock pins reach at most 57.8 ps of slew at TT (limit 60 ps).
+- No pin is over the slew or capacitance limits.
+- The release run, one ``make signoff`` of the release commit from a
+  clean clone with ``make views`` after it, has not been made; the final
+  views come from it.
 - The block's share of the drop is set from ``route-3`` (see Supply), and
   a later run will measure it again.
 - Whether the two through buses are chained, and at what spacing, is the

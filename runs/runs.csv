@@ -37,3 +37,9 @@ c6,2cb51eb,clock tree and global route (trial on route-5 placement; far sinks on
 c6b,2cb51eb,clock tree and global route (trial; copy at the far sinks and second global-route repair),2,,-10.9,-19.2,13.2,,,,runs/route_6.rst
 eco2,2cb51eb,ECO (trial; second pass on route-5's ECO result),2,,-81.6,-514.3,9.6,0,,,runs/route_6.rst
 route-6,810f68b,clean make signoff: GDS and whole sign-off (ECO run again after 793e74e's stopped),2,92550,-2.1,-2.1,7.4,0,0,13435,runs/route_6.rst
+split,780e807,clock tree and global route (trial on route-6 placement; gate copies for far groups; stopped at DPL-0033 after the first repair),2,,-47.0,-1558.7,-3.9,,,,runs/route_7.rst
+split2,780e807,clock tree and global route (trial on route-6 placement; gate copies and late gates up the tree within 30 um),2,,-1.0,-1.3,15.0,,,,runs/route_7.rst
+ecoslew,780e807,ECO (trial on route-6 routing; buffers for long-wire slew),2,,-5.4,-5.8,7.9,0,0,,runs/route_7.rst
+ecovt,9a73cae,threshold-voltage ECO (trial on ecoslew's result),2,,2.4,0.0,7.9,,,,runs/route_7.rst
+route-7,9a73cae,clean make signoff: GDS and whole sign-off (SIGNOFF FAIL on one clock pin's slew at TT),2,92182,10.5,0.0,0.5,0,0,13395,runs/route_7.rst
+route-7b,1e04d9e,route-7 continued from its ECO (clock pin moved): GDS and whole sign-off (SIGNOFF PASS),2,92181,6.1,0.0,0.5,0,0,13395,runs/route_7.rst
