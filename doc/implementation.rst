@@ -374,7 +374,8 @@ checks pass on its final database (runs/route_7.rst). What is not done:
 - No release run. Release 1.0 needs one ``make signoff`` in one go from a
   clean clone of the release commit, ``make views`` after it and
   ``signoff run --release``. route-7b reused route-7's stages up to
-  detailed route (same inputs by hash, same thread count).
+  detailed route (same inputs by hash, same thread count). On route-7b's
+  database ``signoff run --release`` passed (29 passed).
 - Thin margins: hold at FF +0.47 ps on ``u_sampler.read_word_q[1]`` into
   bank 3's SRAM ``addr_in[1]`` (the fakeram views are typical only, so this
   is an estimate), clock-pin slew at TT 57.8 of 60 ps, setup at SS +6.1 ps.

@@ -107,6 +107,12 @@ at SS (6.1 ps) pass with little in hand; the ECO's own extraction read FF
 hold at +0.5 ps too. The ECO's report line for the clock pins says "over
 60 ps at SS", where the rule that ran takes pins over 72 ps.
 
+``signoff run signoff/pqs.toml --release`` then ran in the same clone on
+route-7b's database and gave ``SIGNOFF PASS pqs: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, with record
+passing against the figures just written (16 of 16) and the release bars
+met.
+
 route-7b is not one ``make signoff`` in one go from a clean clone: its
 stages up to detailed route are route-7's, run from an empty build at
 9a73cae with the same inputs (their hashes matched) and the same thread

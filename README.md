@@ -39,6 +39,8 @@ records and documents.
 There is no release yet. Release 1.0 needs one `make signoff` in one go
 from a clean clone of the release commit, `make views` after it, and
 `signoff run signoff/pqs.toml --release`; that run has not been made.
+On route-7b's own database, `signoff run --release` gave SIGNOFF PASS
+(29 passed, record among them) in the same clone.
 Three figures pass with little in hand: hold at FF (+0.47 ps, into an
 SRAM address pin), clock-pin slew at TT (57.8 of 60 ps) and setup at SS
 (+6.1 ps).
