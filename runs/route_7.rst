@@ -85,7 +85,8 @@ and wrote its figures to runs/signoff.csv. The figures at the limits:
 Check                           Limit            route-7b
 =============================== ================ ==================================================
 setup, func, SS                 0                +6.1 ps (``sampler_select[1]`` to ``sample_u_q[3]``)
-setup, func, TT and FF          0                +153.8 ps and +210.4 ps
+setup, func, TT and FF          0                +153.8 ps and +210.4 ps into registers; into output
+                                                 ports +135.6 ps and +189.5 ps (added with route-8)
 hold, all modes, FF             0                +0.47 ps (``read_word_q[1]`` to bank 3's SRAM ``addr_in[1]``)
 hold, all modes, SS and TT      0                +19.5 ps and +17.2 ps
 port skew, clk, SS / TT / FF    44.5 ps          34.5 / 27.0 / 24.1 ps, 0 of 2,382 port registers over

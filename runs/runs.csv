@@ -43,3 +43,4 @@ ecoslew,780e807,ECO (trial on route-6 routing; buffers for long-wire slew),2,,-5
 ecovt,9a73cae,threshold-voltage ECO (trial on ecoslew's result),2,,2.4,0.0,7.9,,,,runs/route_7.rst
 route-7,9a73cae,clean make signoff: GDS and whole sign-off (SIGNOFF FAIL on one clock pin's slew at TT),2,92182,10.5,0.0,0.5,0,0,13395,runs/route_7.rst
 route-7b,1e04d9e,route-7 continued from its ECO (clock pin moved): GDS and whole sign-off (SIGNOFF PASS),2,92181,6.1,0.0,0.5,0,0,13395,runs/route_7.rst
+route-8,f8a3c06,release run: clean make signoff in one go (SIGNOFF PASS 28) then views and signoff run --release (SIGNOFF PASS 29),2,92181,6.1,0.0,0.5,0,0,13395,runs/route_8.rst
