@@ -12,12 +12,9 @@ These notes give what the chip integration needs to place, connect, time
 and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
-every such figure here is from ``route-3`` and from the views built from
-it, unless a later run is named. ``route-7b`` (runs/route_7.rst) is the
-latest routed database and is signed off (SIGNOFF PASS); its views were
-built and read by ``make check-views``, but the figures in these notes
-were not read again from them. The block is not released yet (see Open
-items), so the views will be built again from the release run.
+every such figure here is from ``route-8``, the release run of Release
+1.0 (runs/route_8.rst), and from the views that ``make views`` built from
+its final database, unless an earlier run is named.
 
 Outline and pins
 ----------------
@@ -26,7 +23,7 @@ The macro is a 213.30 x 170.64 um rectangle (5:4), with its origin at the
 lower-left corner. The core inside is 207.90 x 166.32 um, with margins of
 2.70 um at the sides and 2.16 um at top and bottom. Signal pins sit on the
 die edge, M5 pins on the north and south edges and M4 pins on the west and
-east edges. The table gives the spans in ``route-3``'s abstract, in um from
+east edges. The table gives the spans in ``route-8``'s abstract, in um from
 the origin.
 
 ===================================== ===== ===== ===================== =====
@@ -59,7 +56,7 @@ Supply
 
 The block has one supply, VDD and VSS, with its supply pins on M9. Each
 net has 19 vertical stripes, 1.6 um wide, at a pitch of 10.8 um, running
-from y = 2.151 to 168.489 um. In ``route-3``'s abstract the VSS stripes
+from y = 2.151 to 168.489 um. In ``route-8``'s abstract the VSS stripes
 start at x = 5.9 um and the VDD stripes at x = 9.5 um (left edges), so
 VSS runs from 5.9 to 200.3 um and VDD from 9.5 to 203.9 um. A top grid
 joins them most simply by M9 straps on the same lines, which fixes each
@@ -68,20 +65,21 @@ The abstract has no antenna values, and the kit has no antenna rules.
 
 The specification allows 2% static drop per rail, shared between the block
 and the levels above it, since their drops add. The block's share is what
-``route-3`` measured, and the top's grid, from the bumps to the block's M9
+``route-8`` measured, and the top's grid, from the bumps to the block's M9
 stripes, gets the rest:
 
 =========== ======================================= ======================
-Rail        Block (``route-3``)                     Left for the top
+Rail        Block (``route-8``)                     Left for the top
 =========== ======================================= ======================
-VDD         1.07% (7.48 mV), at a port buffer       0.93% (6.5 mV)
+VDD         1.02% (7.13 mV), at a port buffer       0.98% (6.9 mV)
             near the north pins (124.7, 162.8 um)
-VSS         0.97% (6.82 mV), at the top of the      1.03% (7.2 mV)
-            west bank channel (88.6, 162.5 um)
+VSS         1.00% (7.00 mV), at a clock buffer in   1.00% (7.0 mV)
+            the top row, east of the slab pins
+            (135.1, 166.3 um)
 =========== ======================================= ======================
 
 Sign-off measured these with all 19 stripes of each net as ideal sources,
-at 88.1 mW on the workload at the typical corner, with 3 mW added for each
+at 88.5 mW on the workload at the typical corner, with 3 mW added for each
 SRAM because the fakeram views carry no power, so they are estimates. A
 top grid that leaves out any of the stripes, or feeds them unevenly, moves
 the block's own figure. The block was sized for about 1%, and in
@@ -97,12 +95,12 @@ Both clocks enter on the south edge, in the east group of pins.
 ======== ======== =============================== ================ ================
 Clock    Pin (um) Period                          Insertion, SS    Insertion, FF
 ======== ======== =============================== ================ ================
-``clk``  x 148.1  889 ps (func), 10 ns (test)     248 to 463 ps    163 to 326 ps
+``clk``  x 148.1  889 ps (func), 10 ns (test)     259 to 410 ps    165 to 273 ps
 ``hclk`` x 143.2  2.5 ns (func), 10 ns (test)     44 to 50 ps      28 to 31 ps
 ======== ======== =============================== ================ ================
 
 The insertion figures are the clock-tree arcs of the Liberty models of
-``route-3``. clk and hclk are asynchronous in every mode, and the block has
+``route-8``. clk and hclk are asynchronous in every mode, and the block has
 no clock mux and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
 Configuration accesses cross to clk by a four-phase handshake through
 two-flop synchronizers inside the block, so the top needs no relation
@@ -110,8 +108,8 @@ between the two clocks. In the test modes both clocks run at 100 MHz
 (10 ns), still unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. In ``route-3`` sign-off put that mean
-at 390.2 ps at SS and 227.2 ps at FF for clk, and at 66.8 ps and 37.8 ps
+registers, not from the clock pin. In ``route-8`` sign-off put that mean
+at 376.3 ps at SS and 216.4 ps at FF for clk, and at 67.9 ps and 38.2 ps
 for hclk. The written SDC of each mode names the register whose clock pin
 stands for that mean, so a timing run of the block's netlist and SPEF with
 that SDC uses the same reference as sign-off did.
@@ -203,8 +201,8 @@ At an offset of 216.0 um the east instance's VDD line at -1.3 um lies at
 stripe in the gap.
 
 ``make check-views`` links two instances chained this way with no wire
-between them. On ``route-3``'s views the models give the hop 508.6 ps of
-setup slack and 260.7 ps of hold slack at SS, and 702.8 ps and 133.4 ps at
+between them. On ``route-8``'s views the models give the hop 457.7 ps of
+setup slack and 226.6 ps of hold slack at SS, and 684.9 ps and 114.2 ps at
 FF. clk reaches both instances there at the same time and the hop has no
 wire, so these figures only show that the arcs join.
 
@@ -222,7 +220,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 26 holds
 only the hclk flops and is clocked by hclk, and every other chain by clk.
 
 ============ =============================== ========= ========
-Chains       Flops each (``route-3``)        Clock     Count
+Chains       Flops each (``route-8``)        Clock     Count
 ============ =============================== ========= ========
 0 to 24      494                             clk       25
 25           478                             clk       1
@@ -231,7 +229,7 @@ Chains       Flops each (``route-3``)        Clock     Count
 
 The SDFH cell has only an inverted output and the chains shift through it,
 so a bit is inverted once by every flop it passes, and a chain of even
-length returns its input unchanged. Every chain of ``route-3`` has an even
+length returns its input unchanged. Every chain of ``route-8`` has an even
 length.
 
 ============ ============ ============== =========================
@@ -329,17 +327,47 @@ The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 
 The SDC files name internal pins of ``pqs.v`` (the reference registers and
 the handshake registers of the configuration crossing), so they apply to
-that netlist and to no earlier one. Read by OpenSTA alone with ``pqs.v``
-and ``pqs_slow.spef`` at SS, ``pqs_func.sdc`` gave the worst setup slack
-that sign-off found, -81.3 ps, with no name left unmatched, on
-``route-2``'s views. This has not been repeated on the views of
-``route-3``.
+that netlist and to no earlier one. On ``route-8``'s views, OpenSTA
+alone read ``pqs.v``, ``pqs_slow.spef`` and ``pqs_func.sdc`` with the
+kit's cell libraries and the fakeram views of one corner, one corner per
+session, and left no name unmatched. It gave:
+
+====== ================= ================= ==================================
+Corner Setup, views      Hold, views       Sign-off on the same run
+====== ================= ================= ==================================
+SS     +6.05 ps          +18.4 ps          +6.05 ps setup, +19.5 ps hold
+FF     +189.8 ps         +0.47 ps          +189.5 ps setup, +0.47 ps hold
+====== ================= ================= ==================================
+
+The worst setup at SS and hold at FF are sign-off's own paths and
+figures. The hold path at SS is sign-off's too (``scan_in[16]`` into
+visibility entry 6's ``index_q[2]``), but the written SDC's input delay
+starts 346.9 ps after the edge where sign-off's starts at 347.9 ps, which
+gives the 1.0 ps between them; the cause of that step was not traced.
+The reading is not a make target; it was these commands, run with
+``sta -no_init -exit`` in the views folder, with ``$lib`` the kit's NLDM
+folder, ``SS`` or ``FF`` for the corner, and the worst paths reported
+after them::
+
+  foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty $lib/fakeram_256x64.lib
+  read_liberty $lib/fakeram7_256x32.lib
+  read_verilog pqs.v
+  link_design pqs
+  read_spef pqs_slow.spef
+  read_sdc pqs_func.sdc
+  report_worst_slack -max
+  report_worst_slack -min
 
 Open items
 ----------
 
-The block is signed off on ``route-7b`` but not released. Its views show
-a layout that meets every sign-off target:
+The block is released as 1.0 from ``route-8``, which meets every
+sign-off target (runs/route_8.rst):
 
 - Setup passes at SS with +6.1 ps, and hold in every mode with +0.47 ps at
   FF, into an SRAM address pin; the SRAM arcs are typical-only estimates.
@@ -347,10 +375,7 @@ a layout that meets every sign-off target:
   44.5 ps), so the port budgets hold as stated.
 - Register clock pins reach at most 57.8 ps of slew at TT (limit 60 ps).
 - No pin is over the slew or capacitance limits.
-- The release run, one ``make signoff`` of the release commit from a
-  clean clone with ``make views`` after it, has not been made; the final
-  views come from it.
-- The block's share of the drop is set from ``route-3`` (see Supply), and
-  a later run will measure it again.
+- The block's share of the drop is ``route-8``'s figure and rests on
+  3 mW per SRAM; nothing in the flow checks the split with the top.
 - Whether the two through buses are chained, and at what spacing, is the
   SoC's choice, and the hop figures above have no wire in them.
