@@ -6,14 +6,18 @@ LANES = 2 and with 27 scan chains. Synthesis runs in OpenROAD-flow-scripts
 (Yosys with the slang front end), and every later stage is one of our own
 OpenROAD scripts in ``flow/``, each started by ``make`` from the database
 of the stage before it. This report describes how the block was built and
-how far it is closed. Its sign-off figures come from ``route-7b``
-(SIGNOFF PASS): run ``route-7``, one ``make signoff`` of commit 9a73cae in a
-clean clone (RTL frozen at 3b56ffb), continued from its ECO stage with
-commit 1e04d9e. Earlier figures come from ``route-6`` (810f68b),
-``route-5`` (2cb51eb) and ``route-3`` (b6e4915), and each one names its
-run. Where a decision was taken on an earlier run, that run is named with
-it. The run records in ``runs/`` give the tool lines behind every figure,
-and runs/route_7.rst is the record of the reference run.
+how far it is closed. Its sign-off figures come from ``route-8``, the
+release run of Release 1.0 (SIGNOFF PASS): one ``make signoff`` in one go
+from a clean clone of commit f8a3c06, which carries the flow of commit
+1e04d9e and the RTL frozen at 3b56ffb, with ``make views`` and ``signoff
+run --release`` after it. Every stage database of route-8 matches
+``route-7b``'s by MD5, and route-7b was ``route-7`` (commit 9a73cae)
+continued from its ECO stage. Earlier figures come from ``route-6``
+(810f68b), ``route-5`` (2cb51eb) and ``route-3`` (b6e4915), and each one
+names its run. Where a decision was taken on an earlier run, that run is
+named with it. The run records in ``runs/`` give the tool lines behind
+every figure; runs/route_8.rst is the record of the release run and
+runs/route_7.rst that of the runs that led to its flow.
 
 Synthesis and size
 ------------------
@@ -336,7 +340,7 @@ final database or from our own checks on it. The SRAM views are typical
 only, so every timing figure is an estimate.
 
 =============================== =================== ========================== ========================== ==========================
-Target                          Specification       ``route-5``                ``route-6``                ``route-7b`` (reference)
+Target                          Specification       ``route-5``                ``route-6``                ``route-8`` (release)
 =============================== =================== ========================== ========================== ==========================
 setup at SS, func               no negative slack   -66.7 ps, TNS -0.43 ns     -2.1 ps, TNS -0.002 ns     +6.1 ps
 hold at SS, TT, FF, func        no negative slack   pass, pass, pass           pass, pass, pass           +19.5, +17.2, +0.47 ps
@@ -368,14 +372,12 @@ the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 Open items
 ----------
 
-``route-7b`` is signed off: ``SIGNOFF PASS pqs: 28 passed``, and our own
-checks pass on its final database (runs/route_7.rst). What is not done:
+``route-8`` is released as 1.0: ``make signoff`` gave ``SIGNOFF PASS
+pqs: 28 passed`` with our own checks passing, ``make views check-views``
+passed, and ``signoff run --release`` gave ``SIGNOFF PASS
+pqs: 29 passed`` with its release flag set (runs/route_8.rst).
+No target is open. What is left:
 
-- No release run. Release 1.0 needs one ``make signoff`` in one go from a
-  clean clone of the release commit, ``make views`` after it and
-  ``signoff run --release``. route-7b reused route-7's stages up to
-  detailed route (same inputs by hash, same thread count). On route-7b's
-  database ``signoff run --release`` passed (29 passed).
 - Thin margins: hold at FF +0.47 ps on ``u_sampler.read_word_q[1]`` into
   bank 3's SRAM ``addr_in[1]`` (the fakeram views are typical only, so this
   is an estimate), clock-pin slew at TT 57.8 of 60 ps, setup at SS +6.1 ps.
@@ -386,5 +388,5 @@ checks pass on its final database (runs/route_7.rst). What is not done:
 
 The design review's T1 and T3 also stay open: the SRAM clocks still land
 after most registers, and the tree stage's hold margin has not been set
-from the routed shift. The views were built from ``route-7b``'s final
+from the routed shift. The views were built from ``route-8``'s final
 database by ``make views`` in the same clone (integration notes, Views).
