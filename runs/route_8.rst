@@ -114,6 +114,32 @@ The SS hold path is sign-off's (``scan_in[16]`` into visibility entry 6's
 written SDC where sign-off's starts at 347.9 ps. The cause of that step
 was not traced.
 
+Through-bus hops
+~~~~~~~~~~~~~~~~
+
+In the same OpenSTA sessions on the views (the reading of the integration
+notes, Views), ``report_checks -format summary`` from the ports
+``through_in_*`` and to the ports ``through_out_*`` gave the worst hops
+against their 445 ps budgets:
+
+============================== ============ ============ ============ ============
+Hop                            Setup, SS    Hold, SS     Setup, FF    Hold, FF
+============================== ============ ============ ============ ============
+west: ``through_in`` to stage  +42.3 ps     +50.8 ps     +222.7 ps    +14.6 ps
+one
+east: stage two to             +274.4 ps    +78.5 ps     +345.9 ps    +33.6 ps
+``through_out``
+============================== ============ ============ ============ ============
+
+The worst west hop at SS is ``through_in_data[323]`` into its stage-one
+register, and the worst hold at FF is ``through_in_valid`` into
+``stage_one_valid_q``; on the east side both are ``out_data[510]`` and
+``out_valid``. In route-3, read by the flow's own timing with both
+corners loaded, the west hop had 4.9 ps of setup at SS and the two hops
+40.9 ps and 26.4 ps of hold at FF (runs/route_3.rst). Both hops meet
+their budgets in route-8; the thinnest figure is the west hold at FF,
+14.6 ps.
+
 Release
 -------
 
