@@ -161,6 +161,7 @@ delays its traffic, and ``through_out_valid`` is known two cycles after
 not defined. The first flop stage stands in a strip along the west edge and
 the second along the east edge, each flop level with its pin, so the top's
 hops to and from the block can be short.
+
 In ``route-8``, read on the views with the functional SDC, the block
 meets the 445 ps budget of the bus with 42.3 ps of setup slack at SS and
 14.6 ps of hold slack at FF on the west side (``through_in_data[323]``
