@@ -192,7 +192,8 @@ and ran read-only OpenROAD sessions on the cts-o1f and pdn-1 databases, with a
 replay of the gate move and tree build on route-2's detailed placement in a
 folder of its own. Nothing was routed, extracted or signed off for this review
 and no TT figure was read, so each case that needs the changed design in full
-names run ``route-3``.
+names run ``route-3``. The Fix column gives each case's state after the
+release run ``route-8``, with the commit or run that closed it.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +217,19 @@ names run ``route-3``.
        but the SRAM inputs, with 50 ps of hold to meet, lose margin
        instead of gaining it.
      - moderate
-     - Open. Rank the candidates by the arrival at the SRAM pin with the
-       pin connected, and against the registers that capture its read.
-       Until then the specification must not say that the SRAMs are
-       clocked early.
-     - The (SRAM) line of ``reports/cts.txt``; bank read setup and SRAM
-       input hold in ``route-3``. No check fails on a late SRAM clock.
+     - Open. The tree stage still hangs each SRAM on the leaf net within 30 um
+       whose buffer output arrives earliest, timed before the pin is connected
+       (flow/cts.tcl). Trial cts-r3 moved late SRAM pins up the tree, loaded
+       level-6 nets and was not taken (ea54072, runs/cts_trials.rst). In
+       ``route-8`` the SRAM clock pins arrive at 392.0 to 414.9 ps at SS at the
+       tree stage, where the ungated registers' median is 383.0 ps, and at
+       420.2 to 495.4 ps on the final database, against a mean of 376.3 ps. The
+       specification's Clock tree section still says that the SRAMs are clocked
+       early.
+     - The (SRAM) line of ``reports/cts.txt`` and the SRAM line of ``make
+       check-clocks``; bank read setup and SRAM input hold at sign-off, where
+       ``route-8``'s thinnest hold (+0.47 ps at FF) is into bank 3's address
+       pin. No check fails on a late SRAM clock.
    * - T2
      - Without obstruction awareness the builder places tree cells over
        the SRAMs, and the stage legalizes them only after the SRAM hookup
@@ -237,11 +245,12 @@ names run ``route-3``.
        these cells cross the bank block on M5 to M7, and no global route
        has seen them under the new grid.
      - moderate
-     - Open. Run ``detailed_placement`` directly after
-       ``clock_tree_synthesis``, so that the SRAM hookup, the repair and
-       the leaf-group report see legal positions.
-     - cts-o1f's end-of-stage report (after legalization); ``route-3``
-       global route over the bank block and hold after the tree.
+     - Closed in ea54072. The tree stage runs ``detailed_placement`` right
+       after ``clock_tree_synthesis`` (flow/cts.tcl), so the SRAM hookup, the
+       repairs and the leaf-group report see legal positions. Every full run
+       from ``route-4`` on carries it.
+     - Trial cts-r3 on route-3's placement (runs/cts_trials.rst); global route
+       and hold after the tree from ``route-5`` to ``route-8``.
    * - T3
      - The hold margin rests on a figure that the trial record
        contradicts. The specification keeps 15 ps of margin because the
@@ -255,10 +264,17 @@ names run ``route-3``.
        at FF after global route, whose repair is capped at 5% of the
        cells, and again on the extracted database.
      - moderate
-     - Open. Correct the figure, and set the margin from ``route-3``'s
-       leaf-group arrivals at the tree stage against those after routing.
-     - ``route-3``: leaf groups at the tree stage and after routing, hold
-       at FF after global route and after the ECO.
+     - Open. Neither part of the fix was made. The specification's Clock tree
+       section still gives route-2's 20 ps, and the tree stage and global route
+       still repair hold with 15 ps of margin (flow/cts.tcl,
+       flow/global_route.tcl), not with a margin set from measured shifts. In
+       ``route-8`` hold at FF ended at 14.9 ps at the tree stage and 15.0 ps at
+       global route, and read -0.4 ps on the extraction at the ECO's start, so
+       the routed clock took a little more than the margin. The ECO's hold
+       repair brought it to +0.5 ps (sign-off +0.47 ps).
+     - Leaf groups and hold in each stage's report; hold at FF after global
+       route, at the ECO's start and after the ECO (``route-8``: 15.0, -0.4 and
+       +0.5 ps).
    * - T4
      - The records count 4,487 hold buffers for the adopted stage, from
        the repair's RSZ-0032 line. The cts-o1f database holds 6,115 cells
@@ -267,8 +283,11 @@ names run ``route-3``.
        the count by 44%, not 59%, and the trial table and the
        specification's "about one a link" understate the cells.
      - minor
-     - Open. Count the hold cells in the database in the stage's report
-       and quote that count in the records.
+     - Open. The tree stage's report (``reports/cts.txt``) still counts only
+       the tree buffers. route-3's 6,064 is the repair's own count
+       (implementation report), and no record since gives a count from the
+       database. ``route-8``'s tree stage logged 6,838 inserted hold buffers
+       (RSZ-0032).
      - Nothing yet.
    * - T5
      - The comment on the delay cells says that the ban keeps them from
@@ -280,12 +299,15 @@ names run ``route-3``.
        (12 over 200 ps, 52 over 150 ps) against 320 ps, before routed
        wire.
      - minor
-     - No flow change. Global route repairs hold after ``repair_design``
-       and setup repair, and the ECO after its setup repair, so a resized
-       hold cell is caught there. A setup pass placed after the last hold
-       repair would lose this. The comment should say that the cells can
-       be resized into buffers.
-     - Slew and hold at sign-off in ``route-3``.
+     - Closed in ea54072, with no flow change. The comment on ``repair_hold``
+       (flow/corners.tcl) now says that a later setup repair may resize a delay
+       cell into a buffer, so hold repair comes after setup repair in every
+       stage. It does in the tree stage, in both global-route rounds and in the
+       ECO, whose last step is a hold pass. ``eco_vt``, after the ECO, changes
+       only threshold flavours at the same size, and made no swap in
+       ``route-8``.
+     - Slew and hold at sign-off, passing from ``route-7`` on (``route-8``: no
+       slew pin over, hold +0.47 ps at FF).
    * - T6
      - Freeing the HB cells could leak them into setup repair or
        ``repair_design``. In the tree stage and at global route
@@ -293,16 +315,22 @@ names run ``route-3``.
        ``restrict_cells`` bans the cells again even when the repair fails,
        and in cts-o1f all 6,109 HB4 cells are hold cells.
      - none
-     - None needed while ``repair_hold`` stays last. A resizer command
-       added after it sees the ban again.
+     - None needed. ``repair_hold`` is still the last resizer command of the
+       tree and global-route sessions (flow/cts.tcl, flow/global_route.tcl),
+       and only the FIRM-register fit, which swaps SDFH masters, follows it.
+       The second global-route round of 810f68b runs its setup repair after the
+       first ``repair_hold``, so it sees the ban again.
      - cts-o1f database; ``route-3`` for global route.
    * - T7
      - The ECO stage calls ``repair_timing -hold`` directly, so on the
        extracted database hold repair is back to plain buffers, three to
        four on each scan link in route-2, under a cap of 2% of the cells.
      - minor
-     - Open. Use the ``repair_hold`` procedure in the ECO's hold step.
-     - ``route-3``'s ECO log (hold buffers and hold left at FF).
+     - Open. Both hold steps of the ECO still call ``repair_timing -hold``
+       (flow/eco.tcl), so they repair with plain buffers. In ``route-8`` they
+       inserted 20 and 1 buffers (RSZ-0032), and FF hold ended at +0.47 ps at
+       sign-off.
+     - The ECO log (hold buffers) and hold at FF after the ECO in ``route-8``.
    * - T8
      - The gate wrapper and the synthesized netlist name
        ``ICGx1_ASAP7_75t_L``, and after the tree all 193 gates are
@@ -310,13 +338,13 @@ names run ``route-3``.
        register's clock with the synthesized netlist, and until now both
        sides had ICGx1.
      - minor
-     - None expected. Both masters are ``latch_posedge_precontrol`` gates
-       with the same pins and state table, the scan models are made from
-       every Liberty cell, and LVS compares the layout with the netlist of
-       the same database. No flop moves and every SE pin stays on
-       ``scan_en``, so the chains do not change.
-     - Equivalence, LVS and the scan shift simulation of ``route-3``,
-       the first run whose netlist has ICGx2.
+     - None needed. Both masters are ``latch_posedge_precontrol`` gates with
+       the same pins and state table. ``route-3``, the first run whose netlist
+       has ICGx2, passed sign-off's equivalence and LVS and our scan shift
+       simulation (runs/route_3.rst), and so has every full run since,
+       ``route-8`` included.
+     - Equivalence, LVS and the scan shift simulation of ``route-3`` to
+       ``route-8``.
    * - T9
      - A gate moved to the centroid of its registers could land on an
        SRAM or among the FIRM slice registers and legalize far away. In
@@ -325,11 +353,12 @@ names run ``route-3``.
        legalized more than 1.56 um from its centroid. The slice registers
        are FIRM, so none of them moved.
      - none
-     - None needed for this placement. A gate over an SRAM would move at
-       most half an SRAM width (8.4 um), and the stage's log gives the
-       largest move.
-     - cts-o1f log (largest move 1.6 um); ``route-3`` tree-stage log and
-       the slice check after routing.
+     - None needed. The tree stage's log gives the largest move of the
+       legalization after the gates move: 5.1 um in ``route-8``, with 210 gates
+       moved (17 of them the copies of commit 780e807). No slice register moved
+       in any full run from ``route-3`` on.
+     - cts-o1f log (largest move 1.6 um); the tree-stage log and the slice
+       check of every full run (``route-8``: 2,626 registers, none moved).
    * - T10
      - The specification says that the 0.86 um M8 offset puts a strap of
        each net within 0.6 um of both core edges. The pairs start with
@@ -340,20 +369,25 @@ names run ``route-3``.
        3.16 um free end on one net at each edge, 0.55 mV by the
        specification's own formula, where its table gives none.
      - minor
-     - Open. Correct the sentence and the table row. The drop is well
-       inside the margin, so the grid need not change.
-     - pdn-1's drop (worst places at mid-height in the west bank
-       channel); IR drop of ``route-3``.
+     - Fixed in 2909ad0. The specification's Power grid section and the comment
+       in flow/settings.tcl now say that one net's M8 strap lies within 0.6 um
+       of each core edge and the other net's 3.16 um in, at about 0.5 mV. The
+       Drop by layer table still has no row for that 3.16 um end. The grid did
+       not change.
+     - pdn-1's drop; IR drop of ``route-3`` to ``route-8`` (``route-8``: VDD
+       1.02%, VSS 1.00%).
    * - T11
      - The specification sizes the block for about 1% and keeps the rest
        of the 2% for the chip grid's share, but pdn-1 measured 1.06%
        (7.45 mV) on VSS, and the integration notes set no split. A top
        that takes its 1% brings VSS to 2.06%.
      - moderate
-     - Open. Fix the split in the integration notes from ``route-3``'s
-       figure, or lower the drop in the west bank channel, where both
-       rails peak.
-     - IR drop of ``route-3``. Nothing checks the split yet.
+     - Closed in e99054a. The integration notes' Supply section gives the block
+       the drop it measured and the top the rest of the 2%, with ``route-8``'s
+       figures since 23dd7df (VDD 1.02% and VSS 1.00%, leaving 0.98% and
+       1.00%). VDD is 0.02% over the 1% the block was sized for. Nothing in the
+       flow checks the split.
+     - IR drop at sign-off in every full run. Nothing checks the split.
    * - T12
      - The integration notes still give ten M9 stripes a net at 21.6 um
        and route-2's drop. A top grid built from them joins every other
@@ -365,9 +399,10 @@ names run ``route-3``.
        of step, and the top's VSS line at x = 211.1 um lies over the west
        instance, so the top must leave it out.
      - moderate
-     - Open. Update the Supply and Placing two instances sections from
-       ``route-3``'s views (10.8 um, 19 stripes a net, the new drop), and
-       say which top lines fall over an instance.
+     - Closed in e99054a. The Supply and Placing two instances sections give 19
+       stripes a net at 10.8 um and the two top lines to leave out over each
+       instance (VSS at x = 211.1 um, VDD at -1.3 um), from ``route-8``'s views
+       since 23dd7df.
      - Nothing covers the top grid's alignment yet.
    * - T13
      - The wider SRAM straps of the north bank row run up to y =
@@ -378,10 +413,11 @@ names run ``route-3``.
        2.1 um strip, and the grid has only been globally routed (pdn-1, no
        overflow).
      - moderate
-     - Open until ``route-3`` routes it. If markers gather there, end the
-       north row's SRAM straps at their top M8 row, or place the north
-       pins between the straps.
-     - Router markers and DRC along the north edge in ``route-3``.
+     - Closed with no change. ``route-3`` routed the north pins' nets over the
+       wider straps with 0 router markers and passed DRC, and so has every full
+       run since (``route-8``: 0 markers, DRC passes).
+     - Router markers and DRC of ``route-3`` to ``route-8``. Sign-off's DRC
+       runs on 80 of the die's 396 windows (T15).
    * - T14
      - The wider straps could block the bank pins. The bank pins are M4
        shapes on the SRAM's pin edge, reached on M4 from the channel, and
@@ -390,17 +426,19 @@ names run ``route-3``.
        supply stripes.
      - none
      - None needed.
-     - Detailed route of ``route-3``.
+     - Detailed route of ``route-3`` to ``route-8``, 0 markers.
    * - T15
      - The grid's DRC was judged on a placed database in 80 of the 396
        windows. It brought a new marker class, V6.M7.AUX.2, with 1,866
        markers in those windows, each on a V6 cut of a 0.408 um SRAM
        stack.
      - minor
-     - None for sign-off, which counts the class among those that stock
-       blocks break and does not judge it. The other windows and the grid
-       under signal wiring remain unchecked until a full run.
-     - DRC of ``route-3``.
+     - None for sign-off, which counts the class among those that stock blocks
+       break and does not judge it. Every full run from ``route-3`` on passed
+       DRC with the grid under signal wiring. In ``route-8`` the deck ran in 80
+       of the 396 windows and counted 33,685 markers in 17 rules that sign-off
+       does not judge. The other 316 windows remain unchecked.
+     - DRC of ``route-3`` to ``route-8``.
 
 Review of the early-gate delays at the tree stage
 -------------------------------------------------
@@ -417,7 +455,8 @@ this review and the shift and capture constraints were not timed, so each
 case that needs routed figures names the run that covers it. Run route-4
 was stopped after global route (runs/route_4.rst); route-5, commit 2cb51eb,
 is the same change without the global-route margins, and its figures were
-added to the rows after the review (runs/route_5.rst).
+added to the rows after the review (runs/route_5.rst). The Fix column gives
+each case's state after the release run ``route-8``.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +478,11 @@ added to the rows after the review (runs/route_5.rst).
        mean is 398.6 ps and the delayed groups sit from 12.4 ps early
        (``gen_projection[5]`` horizontal gate) to 4.1 ps late.
      - none
-     - None needed. The drift is a tenth of the 44.5 ps limit.
-     - cts-ta database (this review); port skew of ``route-5`` at every
-       corner.
+     - None needed. The drift is a tenth of the 44.5 ps limit. ``route-8``
+       measured port skew of 34.5 ps at SS, 27.0 ps at TT and 24.1 ps at FF,
+       with 0 of 2,382 port registers over.
+     - cts-ta database (this review); port skew at every corner from
+       ``route-5`` to ``route-8``.
    * - T17
      - A delay sized at SS could miss at FF or TT. On cts-ta's database the
        23 delayed groups lie -12.4 to +4.1 ps from the mean at SS, -8.4 to
@@ -453,8 +494,9 @@ added to the rows after the review (runs/route_5.rst).
        (``u_through_bus.out_valid``, ungated), 20.2 ps at FF and 22.5 ps at
        TT.
      - none
-     - None needed.
-     - cts-ta database (this review); port skew of ``route-5``.
+     - None needed. ``route-8`` meets the port skew limit at every corner
+       (T16).
+     - cts-ta database (this review); port skew of ``route-5`` to ``route-8``.
    * - T18
      - The change helps only groups that are early at the tree stage. The
        routed tree moves groups by tens of ps from the placement estimate
@@ -466,19 +508,19 @@ added to the rows after the review (runs/route_5.rst).
        ``gen_entry[1].result_q[7]`` (472.2 and 475.9 ps against means of
        390.2 and 399.1 ps).
      - serious
-     - Closed in route-7 (end of this cell). Before it: the late
-       visibility leaves needed shorter subtrees, which a delay ahead of a
-       gate cannot give, and the port skew check failed on them. route-5: 74.5 ps at SS on 2 of 2,382
-       port registers, both in visibility entry 1. route-6: 81.3 ps on 1.
-       A copy of a long level-2 net's buffer for its far sinks, beside the
-       buffer or at the sinks, did not pull them in at global route
-       (trials c6 and c6b, runs/route_6.rst). Closed in route-7: each
-       entry's nine far registers get a copy of its clock gate and late
-       gates take their clock from further up the tree (commit 780e807),
-       and sign-off measured 34.4 ps at SS, 27.0 ps at TT and 24.1 ps at
-       FF, 0 of 2,382 port registers over (runs/route_7.rst).
-     - Port skew of ``route-5``. Nothing before sign-off compares port
-       registers with the limit.
+     - Closed in ``route-7`` by commit 780e807. Each visibility entry's nine
+       far registers get a copy of its clock gate, and late gates take their
+       clock from further up the tree. Before it, the late leaves needed
+       shorter subtrees, which a delay ahead of a gate cannot give. route-5
+       measured 74.5 ps at SS on 2 of 2,382 port registers, both in visibility
+       entry 1, and route-6 81.3 ps on 1. A copy of a long level-2 net's buffer
+       for its far sinks, beside the buffer or at the sinks, did not pull them
+       in at global route (trials c6 and c6b, runs/route_6.rst). route-7
+       measured 34.4 ps at SS, 27.0 ps at TT and 24.1 ps at FF, and ``route-8``
+       34.5, 27.0 and 24.1 ps, with 0 of 2,382 port registers over
+       (runs/route_7.rst, runs/route_8.rst).
+     - Port skew at every corner from ``route-5`` to ``route-8``. Nothing
+       before sign-off compares port registers with the limit.
    * - T19
      - The rounds could loop or stop short. Each round gives every open
        gate one cell, and a gate leaves at four cells, within 8 ps, or when
@@ -489,9 +531,9 @@ added to the rows after the review (runs/route_5.rst).
        about 10 ps late. ``gen_lane[0]``'s accumulator gate ended at
        402.0 ps against 393.7 ps.
      - none
-     - None needed. The overshoot is at most one cell less 8 ps, about
-       12 ps at SS.
-     - cts-ta log and ``reports/cts.txt``.
+     - None needed. The overshoot is at most one cell less 8 ps, about 12 ps at
+       SS.
+     - cts-ta log and ``reports/cts.txt``; the same report in every full run.
    * - T20
      - A BUFx2 ahead of a gate could break the clock-pin slew or the
        gate's enable check. Each of cts-ta's 37 cells drives only its
@@ -503,9 +545,13 @@ added to the rows after the review (runs/route_5.rst).
        one's enable from ``through_in_valid`` has 59.8 ps of setup at SS,
        where route-3's early gate left it 4.9 ps once routed.
      - none
-     - None needed.
-     - cts-ta database (this review); clock-pin slew at TT and the
-       gating checks of ``route-5``.
+     - None needed. In ``route-8`` the gating checks passed at sign-off, and
+       every register clock pin stayed within 60 ps at TT (57.8 ps at worst, on
+       a visibility register). The gates' own clock pins are held there only to
+       the 320 ps slew limit, since sign-off's count of 12,896 clock pins is
+       the 12,828 clk and 68 hclk registers alone.
+     - cts-ta database (this review); clock-pin slew at TT and the gating
+       checks of ``route-5`` to ``route-8``.
    * - T21
      - The cells go in at the gate's origin, over the gate, and both
        repairs time them there before the stage legalizes. In cts-ta they
@@ -513,8 +559,8 @@ added to the rows after the review (runs/route_5.rst).
        at most 2.92 um. The slice registers are FIRM and do not move.
      - none
      - None needed.
-     - cts-ta and route-3f databases (this review); slice check of
-       ``route-5``.
+     - cts-ta and route-3f databases (this review); slice check of ``route-5``
+       to ``route-8`` (``route-8``: 2,626 registers, none moved).
    * - T22
      - Groups that were early now launch and capture later, which adds
        hold work on paths and scan links into them. Before repair cts-ta
@@ -524,8 +570,9 @@ added to the rows after the review (runs/route_5.rst).
        FF, but under the trial record's 30 ohm clock wire FF hold is
        -5.6 ps (T3).
      - minor
-     - None for the delays. About 400 more cells in 95,567.
-     - Hold after global route and after the ECO in ``route-5``.
+     - None for the delays. About 400 more cells in 95,567. Hold passed in
+       every mode from ``route-5`` on (``route-8``: +0.47 ps at FF).
+     - Hold after global route and after the ECO, ``route-5`` to ``route-8``.
    * - T23
      - Equivalence, LVS, scan and the views could object to a buffer in
        the gate's clock. route-3f's ECO already had 53 BUFx2 cells ahead of
@@ -536,8 +583,9 @@ added to the rows after the review (runs/route_5.rst).
        shift and capture. The views are written from the final database.
      - none
      - None needed.
-     - route-3f's sign-off; ``route-5`` for the tree-stage cells and
-       ``make check-views``.
+     - route-3f's sign-off; ``route-5`` to ``route-8`` for the tree-stage cells
+       (equivalence, LVS, scan shift and ``make check-views`` pass in
+       ``route-8``).
    * - T24
      - The ECO's pass measures the extracted routing again, so a gate that
        the tree stage delayed gets more cells only if it is again over
@@ -548,20 +596,21 @@ added to the rows after the review (runs/route_5.rst).
        visibility clock pin reached 66.2 ps of slew at TT with the
        rerouted clock nets.
      - moderate
-     - Open. After the pass, route and extract the changed clock nets
-       before the ECO's repairs. route-5's ECO estimated +30.1 ps and
-       measured -66.7 ps, and two visibility entry 2 clock pins reached
-       68.1 ps at TT. route-6's estimated +30.1 ps and measured -2.1 ps
-       from a better start (-26.4 ps). A second pass (trial eco2) and a
-       global-route estimate under the extraction (trial eco-g, RSZ-0074)
-       did not help, and a placement estimate under it stopped route-6's
-       first ECO attempt with GRT-0703 (runs/route_6.rst). route-7's ECO
-       estimated +30.1 ps and measured +10.5 ps; the stage ``eco_vt``
-       after it (commit 9a73cae) swaps threshold voltages, which move no
-       wire, for what setup the ECO leaves. The gap between the ECO's
-       estimate and its measurement stays.
-     - The ``eco:`` delay lines, setup and clock-pin slew at TT of
-       ``route-5``.
+     - Open. The ECO still routes and extracts the changed clock nets only
+       after its repairs (flow/eco.tcl). route-5's ECO estimated +30.1 ps and
+       measured -66.7 ps, and two visibility entry 2 clock pins reached 68.1 ps
+       at TT. route-6's estimated +30.1 ps and measured -2.1 ps from a better
+       start (-26.4 ps). A second pass (trial eco2) and a global-route estimate
+       under the extraction (trial eco-g, RSZ-0074) did not help, and a
+       placement estimate under it stopped route-6's first ECO attempt with
+       GRT-0703 (runs/route_6.rst). From route-7 on, the stage ``eco_vt``
+       (commit 9a73cae) swaps threshold voltages, which move no wire, for what
+       setup the ECO leaves. ``route-8``'s ECO delayed two projection gates by
+       one cell each, estimated +30.1 ps and measured +6.1 ps, and ``eco_vt``
+       found no miss. The gap between the ECO's estimate and its measurement
+       stays.
+     - The ``eco:`` lines of the ECO log; setup and clock-pin slew at TT at
+       sign-off, ``route-5`` to ``route-8``.
    * - T25
      - The ECO reads its constraints before the pass, so the port budgets
        of its repairs count from a register chosen before the delays,
@@ -571,9 +620,12 @@ added to the rows after the review (runs/route_5.rst).
        ``gen_lane[1].u_lane.feature_q[120]``, is in no delayed group.
        This case was found by reading the script.
      - minor
-     - Open. Read the built constraints and the SPEF again after the
-       pass. Sign-off reads its own SDC, so only the ECO's repairs see the
-       old reference.
+     - Open. The ECO still reads its constraints once, right after loading the
+       routed database and before the extraction and the pass (flow/eco.tcl).
+       In ``route-8`` the pass delayed two projection gates by about 20 ps each
+       (to 369.8 and 370.8 ps against a mean of 376.4 ps at SS). Whether the
+       ECO's reference register lay in either group was not checked. Sign-off
+       reads its own SDC, so only the ECO's repairs see the old reference.
      - Nothing covers it yet.
    * - T26
      - Global route repairs setup 15 ps high, but its ``repair_hold`` has
@@ -581,8 +633,11 @@ added to the rows after the review (runs/route_5.rst).
        This case was found by reading the script.
      - minor
      - Fixed in 2cb51eb: global route repairs without margins again
-       (runs/route_4.rst), so there is no setup margin to spend.
-     - Setup after hold repair in ``route-5``'s global route log.
+       (runs/route_4.rst), so there is no setup margin to spend. Since 810f68b
+       only slew keeps 25% in hand there, and no repair of either round keeps a
+       setup margin (flow/global_route.tcl).
+     - Setup after hold repair in the global route log, ``route-5`` to
+       ``route-8`` (``route-8``: -2.5 ps at SS after the second round).
    * - T27
      - In the global route of cts-ta's database, setup at SS ends at
        -115.6 ps and FF hold at -44.1 ps, against route-3's -50.8 and
@@ -595,12 +650,13 @@ added to the rows after the review (runs/route_5.rst).
        Neither path passes a delayed gate, so the change is not shown to
        cause them, and their cause is not known.
      - serious
-     - Fixed in 2cb51eb. The margins were the cause: without them the
-       same tree ends global route at -45.8 ps setup with hold met at SS
-       and FF and the latest register at 506.8 ps (trial grt-td, and
-       route-5 to the same figures), against 961 buffers and -115.6 ps
-       with them (runs/route_4.rst).
-     - ``route-5``'s global route report. Nothing at global route fails
+     - Fixed in 2cb51eb. The margins were the cause: without them the same tree
+       ends global route at -45.8 ps setup with hold met at SS and FF and the
+       latest register at 506.8 ps (trial grt-td, and route-5 to the same
+       figures), against 961 buffers and -115.6 ps with them
+       (runs/route_4.rst).
+     - ``route-5``'s global route report; the same report in every later run
+       (``route-8``: -2.5 ps setup, hold met). Nothing at global route fails
        the run.
    * - T28
      - The ECO's 10% margins may not reach the slew misses they target.
@@ -610,15 +666,14 @@ added to the rows after the review (runs/route_5.rst).
        that repair left it in both runs. A margin lowers the threshold,
        but it does not make the repair split a net it already left.
      - moderate
-     - Closed in route-7 (end of this cell). Before it: a wire-length
-       limit on the repair, or a fix for that net, if ``route-5`` still
-       showed it. route-5 shows 59 slew pins at SS,
-       led by the through-bus stage-two D pins (0.52 ns); ``wire17208``
-       is not among them. Since 810f68b global route keeps 25% of slew in
-       hand, and route-6 has 6 pins over, led by two 100 um BUFx16f
-       repeater hops (``wire18352/A``, 0.357 ns) that the ECO's repair
-       left. Closed in route-7: the ECO takes the pins over 290 ps on the
-       extraction before its repair and buffers each such net halfway
-       (commit 780e807); route-7 has no pin over the slew or capacitance
-       limits at any corner, worst 0.289 ns (runs/route_7.rst).
-     - Slew at SS in ``route-5``.
+     - Closed in ``route-7`` by commit 780e807. Before its repair the ECO takes
+       the pins that read over 290 ps on the extraction, and after the repair
+       it buffers each such net halfway. Before this, route-5 showed 59 slew
+       pins at SS, led by the through-bus stage-two D pins (0.52 ns), with
+       ``wire17208`` no longer among them. route-6, with 25% of slew kept in
+       hand at global route since 810f68b, had 6 pins, led by two 100 um
+       BUFx16f repeater hops (``wire18352/A``, 0.357 ns) that the ECO's repair
+       left. route-7 and ``route-8`` have no pin over the slew or capacitance
+       limits at any corner, worst 0.289 ns (runs/route_7.rst,
+       runs/route_8.rst). In ``route-8`` the ECO buffered 18 nets this way.
+     - Slew at every corner at sign-off, ``route-5`` to ``route-8``.

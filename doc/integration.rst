@@ -347,9 +347,37 @@ FF     +189.8 ps         +0.47 ps          +189.5 ps setup, +0.47 ps hold
 
 The worst setup at SS and hold at FF are sign-off's own paths and
 figures. The hold path at SS is sign-off's too (``scan_in[16]`` into
-visibility entry 6's ``index_q[2]``), but the written SDC's input delay
-starts 346.9 ps after the edge where sign-off's starts at 347.9 ps, which
-gives the 1.0 ps between them; the cause of that step was not traced.
+visibility entry 6's ``index_q[2]``), but its input delay starts 346.9 ps
+after the edge in the written SDC and 347.9 ps in sign-off, which gives the
+1.0 ps between them. The two count from different reference registers.
+Sign-off times each corner in a session of its own, so ``at_mean_arrival``
+names the register nearest that corner's mean. The written SDC serves both
+corners, and flow/views_sdc.tcl loads both, so it names the one register
+nearest the mean at SS and FF together. Each of these registers lies within
+0.1 ps of the mean at its corner, but their early and late arrivals differ:
+
+=========== ====== ================================================================ ========= ========
+SDC         Corner Reference register                                               Early, ps Late, ps
+=========== ====== ================================================================ ========= ========
+sign-off    SS     ``gen_projection[4].u_projection.gen_multiplier[1].carry_q[9]``  347.9     404.6
+written     SS     ``gen_projection[0].u_projection.gen_multiplier[1].sum_q[27]``   346.9     405.5
+sign-off    FF     ``gen_lane[0].u_lane.lerp_y_q[6]``                               201.1     231.8
+written     FF     ``gen_projection[0].u_projection.gen_multiplier[1].sum_q[27]``   200.9     232.1
+=========== ====== ================================================================ ========= ========
+
+Every clk port delay counts from the reference's late arrival in a setup
+check and from its early arrival in a hold check. On the views, each clk
+input therefore has 0.9 ps less setup slack and 1.0 ps less hold slack than
+in sign-off at SS, and each clk output as much more. At FF the steps are
+0.3 ps for setup and 0.2 ps for hold, which gives the +189.8 against
++189.5 ps of setup into ``slab_refill_ready``. The through-bus figures under
+Through bus were read on the views and carry the same steps. The hclk
+reference differs at SS only, by under 0.02 ps. In one-corner sessions on
+``route-8``'s final database each register gives the same arrivals as
+above, so the parasitics, derates, drivers and loads play no part. One SDC
+cannot name a different register at each corner, so the writer is left as
+it is.
+
 The reading is not a make target; it was these commands, run with
 ``sta -no_init -exit`` in the views folder, with ``$lib`` the kit's NLDM
 folder, ``SS`` or ``FF`` for the corner, and the worst paths reported

@@ -147,7 +147,7 @@ proc clock_pin_moves {limit reach window} {
       if {$candidate eq $net} continue
       lassign [$driver getLocation] dx dy
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-      if {$distance >= $best_distance} continue
+      if {$distance > $reach || $distance >= $best_distance} continue
       if {abs([::clock_groups::output_arrival $driver] - $old_arrival) > $window} continue
       set best $candidate
       set best_distance $distance
@@ -402,7 +402,7 @@ report_to eco.txt {
   puts "cells removed: $removed"
   puts "nets routed again: $changed"
   puts "router markers: $markers"
-  puts "register clock pins over 60 ps at SS: [llength $clock_lines]"
+  puts "register clock pins over 72 ps at SS, moved where a leaf of the same gate lies within 20 um and 50 ps: [llength $clock_lines]"
   foreach line $clock_lines { puts "  $line" }
   puts "buffers for slew at the far end of long wires: [llength $slew_lines]"
   foreach line $slew_lines { puts "  $line" }

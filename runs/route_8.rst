@@ -111,8 +111,16 @@ FF     +189.8 ps    +0.47 ps     +189.5 ps and +0.47 ps
 
 The SS hold path is sign-off's (``scan_in[16]`` into visibility entry 6's
 ``index_q[2]``); its input delay starts 346.9 ps after the edge in the
-written SDC where sign-off's starts at 347.9 ps. The cause of that step
-was not traced.
+written SDC where sign-off's starts at 347.9 ps. The two count from
+different reference registers. Sign-off, one corner a session, names the
+register nearest the SS mean (``gen_projection[4]``'s ``carry_q[9]``,
+early arrival 347.9 ps). The written SDC comes from one session with both
+corners loaded and names the register nearest the mean at SS and FF
+together (``gen_projection[0]``'s ``sum_q[27]``, 346.9 ps). Both lie within
+0.1 ps of the SS mean, but their early arrivals differ by 1.0 ps and their
+late arrivals by 0.9 ps. The same kind of step at FF, 0.3 ps on the late
+side, gives the +189.8 against +189.5 ps of setup. The integration notes
+(Views) give the figures for every port.
 
 Through-bus hops
 ~~~~~~~~~~~~~~~~

@@ -60,5 +60,6 @@ entries and the two 297-bit read multiplexers; clock-gating the entries
 What was not done: no attempt was made to shrink a unit to reach the planned
 count, since the design must stay at full size and the count is an estimate.
 The projection units could take one multiplier and a point every sixteen
-cycles, which the sampler's pace allows (at least 32 cycles for a query with
-one view at LANES = 2), but that changes the plan and needs its own review.
+cycles, which the sampler's pace allows (at least 64 cycles for a query with
+one view at LANES = 2, four samples of 16 cycles, one a level), but that
+changes the plan and needs its own review.
