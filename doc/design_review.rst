@@ -49,8 +49,10 @@ First review
        29k to 55k cells for six units, far over the budget.
      - serious
      - Each query is projected once at the lookahead pointer, and each unit
-       iterates over two shared multipliers.
-     - cell count by unit at the first synthesis (run record)
+       iterates over two shared multipliers. From Release 1.1 each unit has
+       one multiplier and takes a point every 16 cycles (rows A1 to A8).
+     - cell count by unit at the first synthesis (run record), and again
+       for 1.1 (runs/synth_1_1.rst)
    * - R5
      - A through bus on ``rst_n`` loses about 18 beats during a 16-cycle
        core reset, and the sender has no ready.
@@ -677,3 +679,114 @@ each case's state after the release run ``route-8``.
        limits at any corner, worst 0.289 ns (runs/route_7.rst,
        runs/route_8.rst). In ``route-8`` the ECO buffered 18 nets this way.
      - Slew at every corner at sign-off, ``route-5`` to ``route-8``.
+
+Review of the one-multiplier projection
+---------------------------------------
+
+Release 1.1 gives each projection unit one multiplier in place of two, a
+point every 16 cycles in place of eight, and a smaller outline derived from
+the smaller netlist. The job was first read against the requirements and the
+released design (rows A1 to A5). The changed specification (Projection, the
+unit schedule in doc/units.rst, the query rate in doc/interface.rst) was then
+worked through case by case before the RTL was taken: back-to-back one-view
+queries and unseen queries at LANES 2, 4 and 8 on a stand-in (the 1.0 RTL
+with its request spacing set to 16 cycles), a cycle model of the schedule
+table checked against the reference model, resets and a frame change in the
+middle of a point, scan and clock gating in the unit, and the cell and area
+budget from a synthesis of the 1.0 unit alone (rows A6 to A8). The rewritten
+unit was not read for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The M8 offset of 0.86 um at a 10.8 um pitch puts a strap of each net
+       near the top core edge only for some core heights. At 149 steps
+       (160.92 um) the last VSS strap would end 8.6 um and the last VDD
+       strap 6.0 um below the top edge, where route-2's 8.2 um gap gave
+       2.42% of drop.
+     - serious
+     - Offset and pitch are derived again for the 1.1 core height, the M9
+       straps counted again, and the block holds 1.0's share of the drop
+       (1.02% and 1.00%) (specification, Power grid).
+     - IR drop of the first 1.1 pass (runs/route_9.rst).
+   * - A2
+     - The locked bench cannot see the projection's rate. The two-view
+       workload reads 32.000 lane cycles a sample for any point interval up
+       to 128 cycles at LANES = 2, and the unseen run checks results only,
+       so a unit at 32 cycles a point passes.
+     - serious
+     - A rate bench (one-view, unseen, workload and mixed streams without
+       back-pressure at LANES 2, 4 and 8), measured on 1.0 first, with bars
+       from the specification. ``make rate-bad`` shows it failing on a
+       projection held to 32 cycles.
+     - ``make rate`` and ``make rate-bad`` in CI (runs/rate_1.rst).
+   * - A3
+     - A locked-bench item listed as pending cannot end in SIGNOFF PASS,
+       since a release run allows nothing open.
+     - moderate
+     - Such an item stops the 1.1 attempt and 1.0 stays the release.
+     - README status.
+   * - A4
+     - The new outline is not yet a locked limit, so a frozen outline could
+       later be widened under 1.0's ceiling of 36,398 um2.
+     - moderate
+     - The 1.1 work stops at its freeze. The outline is held by the flow
+       settings and the floorplan check until its die area is locked.
+     - ``make check-floorplan`` in CI.
+   * - A5
+     - Keeping two multipliers at LANES = 8 is not needed (a one-view query
+       there takes 18 cycles) and ships a variant that sign-off never
+       elaborates. The 36 lane cycles a sample at LANES = 8 was a private
+       figure.
+     - moderate
+     - One multiplier at every LANES value. Each stream's bar is 1.0's own
+       figure from the rate bench.
+     - Rate bench at LANES = 8 (runs/rate_1.rst).
+   * - A6
+     - Mixed streams are now held to 16 cycles a query. At LANES = 8 a
+       repeated one-view query and two unseen ones take 12.33 cycles a
+       query on 1.0 and 15.90 on the stand-in (+29%), at LANES = 4 one to
+       four takes 12.99 and 15.90. At LANES = 2 the pace changes only from
+       five unseen queries to one seen (one to six: 15.50 and 15.89).
+       No stream of the rate bench mixed seen and unseen queries.
+     - moderate (minor at LANES = 2)
+     - The specification states the rule (Projection, and the query rate in
+       the interface specification): a stream runs at the slower of 16
+       cycles a query and the lanes' and result port's pace. One multiplier
+       stays at every LANES value (A5).
+     - Mixed stream of the rate bench, bar max(1.0's figure, 16 cycles a
+       query) (runs/rate_1.rst).
+   * - A7
+     - The phase-12 addend "T0 when e[15:0] = 0" needs a register that the
+       schedule did not list. ``e`` is in the product register only in phase
+       12, and stage 1 of that load runs in phase 13, when the product
+       register holds the partial ``A_u``. A u row (2047, 2047, 1, 2047),
+       v and w rows (1, -1, 0, 0) and the point (16132, -252, 0) give
+       ``W = 16384``, ``M = 0x8000`` and ``e[15:0] = 0``. The flag read in
+       phase 13 gives ``R = 65533`` and ``u0 = 31998`` where the
+       specification gives 65535 and 31999.
+     - minor
+     - The zero flag is registered at the end of phase 12 (as in 1.0) and is
+       listed among the registers of a point (doc/units.rst).
+     - Bench run ``projection``. Only three mantissas (0x8000, 0xA400,
+       0xC080) give ``e[15:0] = 0``, and one query of each of two
+       projection cases changes when the addend is lost.
+   * - A8
+     - Stale or ambiguous text: the schedule named the multiplier's inputs
+       ``a`` and ``b``, which the specification uses for ``A_u >> s`` and
+       ``A_v >> s``; its result column mixed product-register and output
+       phases; "at least every 16 cycles" read as a minimum rate; the
+       Floorplan section still froze 1.0's outline; the Clock tree figures
+       named no run; row R4 still said "two shared multipliers"; a pending
+       row names a signal of 1.0's RTL.
+     - minor
+     - Text corrected at the 1.1 freeze. R4 keeps its history and names
+       this section.
+     - The specification at the freeze.

@@ -115,9 +115,23 @@ example a point straight ahead of a camera whose w row is
 ``(0, 0, 16, 0)`` (one depth voxel per metre along z) at z = 10 m
 (z = 1280) gives ``A_w = 20480``, ``k = 14``, ``d0 = 160`` (10.0 voxels).
 
-Each projection unit iterates over two shared multipliers of 18 x 18 bits,
-each with two pipeline stages, and takes a new point at least every eight
-cycles. The six units run in lockstep on the same point.
+Each projection unit computes the 13 products of a point (nine dot-product
+terms, ``M * T0``, ``t * T0``, ``a * R`` and ``b * R``) on one 18 x 18
+multiplier with two pipeline stages. It can take a new point every 16 cycles,
+never sooner, and gives its result exactly 20 cycles after the start, so at most two
+points are in flight in a unit. The six units run in lockstep on the same
+point. The interval keeps pace with the sampler on a stream of visible
+queries, since a one-view query takes the lanes 64 cycles at LANES = 2, 32 at 4 and
+18 at 8. A query that no camera sees costs the lanes only its end-of-query
+token, so a stream of such queries runs at the projection's pace of one
+query every 16 cycles. In general a stream runs at the slower of 16 cycles a
+query and the pace of the lanes and the result port, which is 64, 32 or 18
+cycles for a one-view query at LANES = 2, 4 or 8 and 6 cycles for an unseen
+one. Mixed streams with many unseen queries are therefore slower than in
+Release 1.0 at LANES = 4 and 8 (one seen query to two unseen ones at LANES =
+8 runs at 16 cycles a query, against about 12.3 before), and unchanged at
+LANES = 2 up to four unseen queries to one seen. The phase of each product is in the unit
+description (doc/units.rst, Projection and visibility).
 
 Visibility
 ----------

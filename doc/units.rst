@@ -114,7 +114,7 @@ Port                Dir   Width Meaning
 ``coefficients``    in    144   12 x 12 bits, ``C[r][k]`` at ``[12(4r+k)+11 :
                                 12(4r+k)]``
 ``start``           in    1     a point enters (one cycle)
-``point``           in    48    x, y, z, held for eight cycles from ``start``
+``point``           in    48    x, y, z, held from ``start`` to the next
 ``busy``            out   1
 ``done``            out   1     one cycle, exactly 20 cycles after ``start``
 ``view_ok``         out   1     not dropped by the projection
@@ -123,7 +123,56 @@ Port                Dir   Width Meaning
 =================== ===== ===== ==============================================
 
 The outputs are valid in the cycle of ``done`` and hold for the two cycles
-after it, even when the next point started eight cycles after this one.
+after it, even when the next point started 16 cycles after this one. A new
+``start`` may come at the earliest 16 cycles after the previous one, and the
+unit asserts that it does. ``pqs_visibility`` requests a point from the queue
+at most every 16 cycles, and the queue's read latency is fixed, so starts
+keep that spacing.
+
+The unit has one 18 x 18 multiplier. The multiplier operand is radix-4 Booth
+recoded into nine partial-product rows of the multiplicand (18 bits, signed),
+which a carry-save tree reduces, together with one addend row, to a sum and a
+carry in the first stage. The second stage adds the sum, the carry and, where
+a dot product continues, the product register itself, into the 33-bit
+product register. A product whose operands are loaded in phase ``p`` is
+therefore in the product register from phase ``p + 3``. A point is taken in
+phase 1 (the cycle after ``start``), and every point follows this schedule.
+The last column gives the register that keeps the result and the first phase
+in which it holds it.
+
+===== ========================= ===================== ================ ===============================
+Phase Multiplicand x multiplier Addend in stage 1     Stage 2 adds     Result held
+===== ========================= ===================== ================ ===============================
+2     x * C[2][0]               C[2][3] * 128
+3     y * C[2][1]                                     product register
+4     z * C[2][2]                                     product register ``A_w``, depth register, 7
+5     x * C[1][0]               C[1][3] * 128
+6     y * C[1][1]                                     product register
+7     z * C[1][2]                                     product register ``A_v``, v register, 10
+8     x * C[0][0]               C[0][3] * 128                          partial ``A_u``, product, 11
+9     M * T0                                                           ``e``, product register, 12
+10    y * C[0][1]               partial ``A_u``
+11    z * C[0][2]                                     product register ``A_u``, u register, 14
+12    ~e[31:16] * T0            T0 when e[15:0] = 0                    ``R``, product register, 15
+15    (A_u >> s) * R                                                   product register 18, ``u0`` 19
+16    (A_v >> s) * R                                                   product register 19, ``v0`` 20
+===== ========================= ===================== ================ ===============================
+
+``W = A_w`` is normalised in phase 7, the seed ``T0`` and the shift ``s`` are
+looked up in phase 8, ``d0`` and the depth check are taken in phase 14, and
+the range checks of ``a``, ``b``, ``u0`` and ``v0`` in phases 15, 16, 18 and
+19. ``done`` is phase 20. Phases 13 and 14 load nothing. ``e`` is in the
+product register only in phase 12, so its zero flag (``e[15:0] = 0``) is
+registered at the end of phase 12 and used as the addend select in phase 13.
+``R`` stays in the multiplier operand register from phase 16 to 17 for the
+second scaling. Because the last load is in phase 16, the next point's first
+load (its phase 2, this point's phase 18) finds the operand registers free,
+and its first product reaches the product register in this point's phase 21,
+after ``v0`` has been taken. Every register that holds a value of the point
+(point, ``W``, its mantissa and leading-zero count, the seed, the shifts, the
+zero flag of ``e``, ``A_u`` and ``A_v``, ``view_ok`` and the outputs) is
+written again only 16 cycles later, after its last use. So at most two points
+are in flight.
 
 ``pqs_visibility`` sequences the projection (point request, start) and owns
 the projected-query buffer, eight entries with a write pointer and
