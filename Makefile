@@ -16,6 +16,7 @@ help:
 	@echo "  model-test       self-test of the reference model"
 	@echo "  model            Murphi models of the paging protocol (needs rumur)"
 	@echo "  bench            every testbench run in Verilator"
+	@echo "  rate rate-bad    rate bench at LANES 2, 4 and 8, and its failure on a held-back projection"
 	@echo "  fourstate        Icarus four-state check after reset"
 	@echo "  signoff-function signoff: lock, design, bench, mutants and coverage"
 	@echo "  synth floorplan place ci-flow early check-floorplan   flow stages"
@@ -25,6 +26,7 @@ help:
 
 include model/model.mk
 include tb/bench.mk
+include tb/rate.mk
 include tb/fourstate.mk
 include flow/flow.mk
 include flow/checks.mk
@@ -42,7 +44,7 @@ signoff-function:
 	signoff run signoff/pqs.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-function
 
 # CI: the sources' checks and the flow through placement run side by side
-ci-sources: model-test fourstate signoff-function
+ci-sources: model-test fourstate signoff-function rate rate-bad
 
 ci-physical: ci-flow early check-floorplan
 

@@ -738,6 +738,46 @@ def config_case():
     return [Case("config", writes, queries, readback=True)]
 
 
+# Rate streams
+#
+# The rate bench measures the block's pace with pages resident and no
+# backpressure, so each stream is long enough for about a hundred queries
+# in the steady state and uses few enough pages to stay resident.
+RATE_QUERIES = 100
+
+
+def rate_one_view_case():
+    """One camera (camera 2) sees every query, and all of them share its four pages."""
+    stream = Stream(1111)
+    writes = configuration_writes(SURROUND_VOLUME, surround_rig())
+    config = configure(writes)
+    patch = resident_patch(config, polar_point(20.0, 120.0), views=1)
+    stream.shuffle(patch)
+    queries = z_sorted(make_queries(patch[:RATE_QUERIES], level_weights, stream, first_index=0x3000))
+    return Case("rate_one_view", writes, queries)
+
+
+def rate_unseen_case():
+    """No camera sees any query: cells under the camera ring at all four heights."""
+    stream = Stream(1212)
+    writes = configuration_writes(SURROUND_VOLUME, surround_rig())
+    config = configure(writes)
+    points = []
+    for column in range(56, 72):
+        for row in range(56, 72):
+            for height in range(len(GRID_HEIGHTS)):
+                point = grid_point(column, row, height)
+                if plan_point(config, *point[:3]).view_count == 0:
+                    points.append(point)
+    stream.shuffle(points)
+    queries = z_sorted(make_queries(points[:RATE_QUERIES], level_weights, stream))
+    return Case("rate_unseen", writes, queries)
+
+
+def rate_cases():
+    return [rate_one_view_case(), rate_unseen_case()]
+
+
 BUILDERS = {
     "workload": workload_case,
     "random": random_case,
@@ -749,6 +789,7 @@ BUILDERS = {
     "projection": projection_cases,
     "reset": reset_case,
     "config": config_case,
+    "rate": rate_cases,
 }
 
 
