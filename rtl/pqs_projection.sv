@@ -1,11 +1,10 @@
 // Projection of one point into one camera: the three dot products, the depth
 // reciprocal from a seed table and one Newton step, and the scaled image
-// coordinates, all on two shared 18 x 18 multipliers. Every point follows the
-// same 20-cycle schedule, stepped by a one-hot phase register, and a new point
-// can start every eight cycles or later. Multiplier 0 takes the eight
-// dot-product terms of phases 2 to 9 into a running sum, and multiplier 1 the
-// rest in phases 9 to 16. Every select and clock-gate enable comes straight
-// from a flop loaded one cycle ahead from the phase register.
+// coordinates, all 13 products on one 18 x 18 multiplier. Every point follows
+// the same 20-cycle schedule, stepped by a one-hot phase register, and a new
+// point can start every 16 cycles or later. The multiplier's second stage can
+// add the product register back in, so a dot product runs up in place, and
+// every select and clock-gate enable comes from a flop loaded one cycle ahead.
 module pqs_projection (
   input  logic         clk,
   input  logic         reset_n,
@@ -40,9 +39,10 @@ module pqs_projection (
     compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // Multiplier 0 terms in load order: w, then v, then u
-  localparam int FIRST_ROW    [1:8] = '{2, 2, 2, 1, 1, 0, 0, 0};
-  localparam int FIRST_COLUMN [1:8] = '{0, 1, 2, 0, 1, 0, 1, 2};
+  // Dot-product terms in load order: w, then v, then u
+  localparam int TERM_PHASE  [9] = '{2, 3, 4, 5, 6, 7, 8, 10, 11};
+  localparam int TERM_ROW    [9] = '{2, 2, 2, 1, 1, 1, 0, 0, 0};
+  localparam int TERM_COLUMN [9] = '{0, 1, 2, 0, 1, 2, 0, 1, 2};
 
   // Rows after each carry-save level, from nine Booth rows, the negation
   // bits and an addend
@@ -51,18 +51,15 @@ module pqs_projection (
   logic [LATENCY:1]      phase_q;
   logic [LATENCY:1]      phase_next;
 
-  logic                  first_load_q;
+  logic                  operand_a_enable_q;
+  logic                  operand_b_enable_q;
   logic [2:0]            axis_select_q;
+  logic                  seed_load_q;
+  logic                  scaled_load_q;
   logic                  first_stage_enable_q;
   logic [2:0]            offset_select_q;
-  logic                  accumulate_continue_q;
-  logic                  vertical_enable_q;
-  logic                  second_a_enable_q;
-  logic                  second_b_enable_q;
-  logic                  scaled_load_q;
-  logic                  seed_load_q;
   logic                  second_stage_enable_q;
-  logic                  product_enable_q;
+  logic                  accumulate_continue_q;
   logic                  view_update_q;
 
   logic                  point_clock;
@@ -71,31 +68,26 @@ module pqs_projection (
   logic [2:0][3:0][17:0] coefficient;
   logic [2:0][28:0]      offset;
 
-  logic                  first_operand_clock;
-  logic                  second_a_clock;
-  logic                  second_b_clock;
-  logic [17:0]           first_a_next;
-  logic [17:0]           first_b_next;
-  logic [17:0]           second_a_next;
-  logic [17:0]           second_b_next;
-  logic [17:0]           first_a_q;
-  logic [17:0]           first_b_q;
-  logic [17:0]           second_a_q;
-  logic [17:0]           second_b_q;
-  logic [1:0][17:0]      operand_a;
-  logic [1:0][17:0]      operand_b;
-  logic [1:0][35:0]      addend;
-  logic [1:0]            stage_clock;
-  logic [1:0][35:0]      sum;
-  logic [1:0][35:0]      carry;
+  logic                  operand_a_clock;
+  logic                  operand_b_clock;
+  logic [17:0]           operand_a_next;
+  logic [17:0]           operand_b_next;
+  logic [17:0]           operand_a_q;
+  logic [17:0]           operand_b_q;
 
+  logic [28:0]           offset_next;
+  logic [35:0]           addend;
+  logic [18:0]           multiplier_bits;
+  logic [35:0]           tree [6][11];
+  logic                  first_stage_clock;
+  logic [35:0]           sum_q;
+  logic [35:0]           carry_q;
+
+  logic [1:0][35:0]      product_rows;
+  logic [32:0]           product_next;
   logic                  product_clock;
   logic [32:0]           product_q;
 
-  logic [28:0]           accumulator_q;
-  logic [28:0]           offset_next;
-  logic [1:0][35:0]      accumulate_rows;
-  logic [28:0]           accumulate;
   logic                  depth_clock;
   logic                  vertical_clock;
   logic                  horizontal_clock;
@@ -153,10 +145,10 @@ module pqs_projection (
   assign busy = |phase_q;
   assign done = phase_q[LATENCY];
 
-  // The schedule holds only for starts at least eight cycles apart.
+  // The schedule holds only for starts at least 16 cycles apart.
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      start_spacing : assert (!(start && |phase_q[7:1]));
+      start_spacing : assert (!(start && |phase_q[15:1]));
     end
   end
 
@@ -164,45 +156,36 @@ module pqs_projection (
   (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      first_load_q          <= 1'b0;
+      operand_a_enable_q    <= 1'b0;
+      operand_b_enable_q    <= 1'b0;
       axis_select_q         <= '0;
+      seed_load_q           <= 1'b0;
+      scaled_load_q         <= 1'b0;
       first_stage_enable_q  <= 1'b0;
       offset_select_q       <= '0;
-      accumulate_continue_q <= 1'b0;
-      vertical_enable_q     <= 1'b0;
-      second_a_enable_q     <= 1'b0;
-      second_b_enable_q     <= 1'b0;
-      scaled_load_q         <= 1'b0;
-      seed_load_q           <= 1'b0;
       second_stage_enable_q <= 1'b0;
-      product_enable_q      <= 1'b0;
+      accumulate_continue_q <= 1'b0;
       view_update_q         <= 1'b0;
     end else begin
-      first_load_q          <= |phase_next[9:2];
-      axis_select_q[0]      <= phase_next[2] | phase_next[5] | phase_next[7];
-      axis_select_q[1]      <= phase_next[3] | phase_next[6] | phase_next[8];
-      axis_select_q[2]      <= phase_next[4] | phase_next[9];
-      first_stage_enable_q  <= |phase_next[10:3];
-      offset_select_q       <= {phase_next[3], phase_next[6], phase_next[8]};
-      accumulate_continue_q <= phase_next[5] | phase_next[6] | phase_next[8] | phase_next[10]
-                             | phase_next[11];
-      vertical_enable_q     <= phase_next[8] | phase_next[13];
-      second_a_enable_q     <= phase_next[9] | phase_next[10] | phase_next[12] | phase_next[15]
-                             | phase_next[16];
-      second_b_enable_q     <= phase_next[9] | phase_next[10] | phase_next[12] | phase_next[15];
-      scaled_load_q         <= phase_next[15] | phase_next[16];
+      operand_a_enable_q    <= |phase_next[12:2] | phase_next[15] | phase_next[16];
+      operand_b_enable_q    <= |phase_next[12:2] | phase_next[15];
+      axis_select_q[0]      <= phase_next[2] | phase_next[5] | phase_next[8];
+      axis_select_q[1]      <= phase_next[3] | phase_next[6] | phase_next[10];
+      axis_select_q[2]      <= phase_next[4] | phase_next[7] | phase_next[11];
       seed_load_q           <= phase_next[9] | phase_next[12];
-      second_stage_enable_q <= phase_next[10] | phase_next[11] | phase_next[13] | phase_next[16]
-                             | phase_next[17];
-      product_enable_q      <= phase_next[11] | phase_next[12] | phase_next[14] | phase_next[17]
-                             | phase_next[18];
+      scaled_load_q         <= phase_next[15] | phase_next[16];
+      first_stage_enable_q  <= |phase_next[13:3] | phase_next[16] | phase_next[17];
+      offset_select_q       <= {phase_next[3], phase_next[6], phase_next[9]};
+      second_stage_enable_q <= |phase_next[14:4] | phase_next[17] | phase_next[18];
+      accumulate_continue_q <= phase_next[5] | phase_next[6] | phase_next[8] | phase_next[9]
+                             | phase_next[13];
       view_update_q         <= phase_next[15] | phase_next[16] | phase_next[18] | phase_next[19];
     end
   end
 
   // Point register
-  // The point is held at the input for eight cycles from start, so it is
-  // taken in phase 1 under a gate enabled from a local flop.
+  // The queue holds the point until its next read returns, so it is taken in
+  // phase 1 under a gate enabled from a local flop.
   pqs_clock_gate u_point_gate (
     .clk         (clk),
     .enable      (phase_q[1]),
@@ -228,33 +211,9 @@ module pqs_projection (
     end
   end
 
-  // Multiplier 0 operands: one dot-product term per phase, 2 to 9
-  always_comb begin
-    first_a_next = '0;
-    first_b_next = '0;
-    for (int axis = 0; axis < 3; axis++) begin
-      first_a_next |= {18{axis_select_q[axis]}} & coordinate[axis];
-    end
-    for (int term = 1; term <= 8; term++) begin
-      first_b_next |= {18{phase_q[term+1]}} & coefficient[FIRST_ROW[term]][FIRST_COLUMN[term]];
-    end
-  end
-
-  pqs_clock_gate u_first_operand_gate (
-    .clk         (clk),
-    .enable      (first_load_q),
-    .test_enable (test_enable),
-    .gated_clock (first_operand_clock)
-  );
-
-  always_ff @(posedge first_operand_clock) begin
-    first_a_q <= first_a_next;
-    first_b_q <= first_b_next;
-  end
-
-  // Multiplier 1 operands: M * T0 in phase 9, z * C[1][2] plus the partial
-  // A_v in 10, t * T0 in 12, a * R in 15 and b * R in 16. In phase 10 the
-  // z of the last multiplier 0 term is still in first_a_q.
+  // Operand selection
+  // Dot-product terms in phases 2 to 8, 10 and 11, M * T0 in 9, t * T0 in 12,
+  // a * R in 15 and b * R in 16. R stays in the b operand for both scalings.
   // t = ~e[31:16] + (e[15:0] == 0) is never formed. We multiply ~e[31:16] by
   // T0 and add T0 as the addend when e[15:0] was zero, to keep an incrementer
   // out of the operand path.
@@ -272,149 +231,131 @@ module pqs_projection (
   end
 
   always_comb begin
-    second_a_next = ({18{phase_q[9]}} & {2'd0, mantissa_q})
-                  | ({18{phase_q[10]}} & first_a_q)
-                  | ({18{phase_q[12]}} & {2'd0, ~product_q[31:16]})
-                  | ({18{scaled_load_q}} & {1'b0, scaled_sum[16:0]});
-    second_b_next = ({18{seed_load_q}} & {2'd0, seed_q})
-                  | ({18{phase_q[10]}} & coefficient[1][2])
-                  | ({18{phase_q[15]}} & {2'd0, reciprocal});
+    operand_a_next = ({18{phase_q[9]}} & {2'd0, mantissa_q})
+                   | ({18{phase_q[12]}} & {2'd0, ~product_q[31:16]})
+                   | ({18{scaled_load_q}} & {1'b0, scaled_sum[16:0]});
+    for (int axis = 0; axis < 3; axis++) begin
+      operand_a_next |= {18{axis_select_q[axis]}} & coordinate[axis];
+    end
+    operand_b_next = ({18{seed_load_q}} & {2'd0, seed_q})
+                   | ({18{phase_q[15]}} & {2'd0, reciprocal});
+    for (int term = 0; term < 9; term++) begin
+      operand_b_next |= {18{phase_q[TERM_PHASE[term]]}}
+                      & coefficient[TERM_ROW[term]][TERM_COLUMN[term]];
+    end
   end
 
-  pqs_clock_gate u_second_a_gate (
+  pqs_clock_gate u_operand_a_gate (
     .clk         (clk),
-    .enable      (second_a_enable_q),
+    .enable      (operand_a_enable_q),
     .test_enable (test_enable),
-    .gated_clock (second_a_clock)
+    .gated_clock (operand_a_clock)
   );
 
-  // R stays in the b operand for both scalings.
-  pqs_clock_gate u_second_b_gate (
+  pqs_clock_gate u_operand_b_gate (
     .clk         (clk),
-    .enable      (second_b_enable_q),
+    .enable      (operand_b_enable_q),
     .test_enable (test_enable),
-    .gated_clock (second_b_clock)
+    .gated_clock (operand_b_clock)
   );
 
-  always_ff @(posedge second_a_clock) begin
-    second_a_q <= second_a_next;
+  always_ff @(posedge operand_a_clock) begin
+    operand_a_q <= operand_a_next;
   end
 
-  always_ff @(posedge second_b_clock) begin
-    second_b_q <= second_b_next;
+  always_ff @(posedge operand_b_clock) begin
+    operand_b_q <= operand_b_next;
   end
 
-  // Multipliers: radix-4 Booth rows and a carry-save tree in the first stage
-  // Multiplier 0 leaves its sum and carry to the accumulate adder, and
-  // multiplier 1 adds them into product_q in its second stage.
-  assign operand_a = {second_a_q, first_a_q};
-  assign operand_b = {second_b_q, first_b_q};
-  assign addend[0] = {{7{offset_next[28]}}, offset_next};
-  assign addend[1] = ({36{phase_q[11]}} & {{7{vertical_sum_q[28]}}, vertical_sum_q})
-                   | ({36{phase_q[13] && low_zero_q}} & {20'd0, seed_q});
+  // Stage-1 addend
+  // A row's offset enters with the row's first term, so the coefficients
+  // meet the unit only at the multiplier inputs. The partial u of phase 10 is
+  // in product_q only in phase 11, because e takes the register next, so it
+  // joins y * C[0][1] here rather than in stage 2.
+  always_comb begin
+    offset_next = ({29{offset_select_q[2]}} & offset[2])
+                | ({29{offset_select_q[1]}} & offset[1])
+                | ({29{offset_select_q[0]}} & offset[0]);
+    addend      = {{7{offset_next[28]}}, offset_next}
+                | ({36{phase_q[11]}} & {{7{product_q[28]}}, product_q[28:0]})
+                | ({36{phase_q[13] && low_zero_q}} & {20'd0, seed_q});
+  end
+
+  // Stage 1: radix-4 Booth rows and a carry-save tree
+  assign multiplier_bits = {operand_b_q, 1'b0};
+
+  always_comb begin
+    logic [2:0]  triplet;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [18:0] magnitude;
+    logic [18:0] row;
+
+    for (int level = 0; level < 6; level++) begin
+      for (int index = 0; index < 11; index++) begin
+        tree[level][index] = '0;
+      end
+    end
+
+    // Partial products, with the +1 of each negated row gathered in row 9
+    for (int digit = 0; digit < 9; digit++) begin
+      triplet   = multiplier_bits[2*digit +: 3];
+      one       = triplet[1] ^ triplet[0];
+      two       = (triplet == 3'b011) || (triplet == 3'b100);
+      negative  = triplet[2] && !(triplet[1] && triplet[0]);
+      magnitude = ({19{one}} & {operand_a_q[17], operand_a_q})
+                | ({19{two}} & {operand_a_q, 1'b0});
+      row       = magnitude ^ {19{negative}};
+      tree[0][digit] = {{17{row[18]}}, row} << (2 * digit);
+      tree[0][9][2*digit] = negative;
+    end
+    tree[0][10] = addend;
+
+    for (int level = 0; level < 5; level++) begin
+      for (int group = 0; group < ROW_COUNT[level] / 3; group++) begin
+        {tree[level+1][2*group+1], tree[level+1][2*group]} =
+          compress(tree[level][3*group], tree[level][3*group+1], tree[level][3*group+2]);
+      end
+      for (int index = 3 * (ROW_COUNT[level] / 3); index < ROW_COUNT[level]; index++) begin
+        tree[level+1][index - ROW_COUNT[level] / 3] = tree[level][index];
+      end
+    end
+  end
 
   pqs_clock_gate u_first_stage_gate (
     .clk         (clk),
     .enable      (first_stage_enable_q),
     .test_enable (test_enable),
-    .gated_clock (stage_clock[0])
+    .gated_clock (first_stage_clock)
   );
 
-  pqs_clock_gate u_second_stage_gate (
-    .clk         (clk),
-    .enable      (second_stage_enable_q),
-    .test_enable (test_enable),
-    .gated_clock (stage_clock[1])
-  );
+  always_ff @(posedge first_stage_clock) begin
+    sum_q   <= tree[5][0];
+    carry_q <= tree[5][1];
+  end
 
-  for (genvar unit = 0; unit < 2; unit++) begin : gen_multiplier
-    logic [18:0]  multiplier_bits;
-    logic [35:0]  tree [6][11];
-    logic [35:0]  sum_q;
-    logic [35:0]  carry_q;
-
-    assign multiplier_bits = {operand_b[unit], 1'b0};
-
-    always_comb begin
-      logic [2:0]  triplet;
-      logic        one;
-      logic        two;
-      logic        negative;
-      logic [18:0] magnitude;
-      logic [18:0] row;
-
-      for (int level = 0; level < 6; level++) begin
-        for (int index = 0; index < 11; index++) begin
-          tree[level][index] = '0;
-        end
-      end
-
-      // Partial products, with the +1 of each negated row gathered in row 9
-      for (int digit = 0; digit < 9; digit++) begin
-        triplet   = multiplier_bits[2*digit +: 3];
-        one       = triplet[1] ^ triplet[0];
-        two       = (triplet == 3'b011) || (triplet == 3'b100);
-        negative  = triplet[2] && !(triplet[1] && triplet[0]);
-        magnitude = ({19{one}} & {operand_a[unit][17], operand_a[unit]})
-                  | ({19{two}} & {operand_a[unit], 1'b0});
-        row       = magnitude ^ {19{negative}};
-        tree[0][digit] = {{17{row[18]}}, row} << (2 * digit);
-        tree[0][9][2*digit] = negative;
-      end
-      tree[0][10] = addend[unit];
-
-      for (int level = 0; level < 5; level++) begin
-        for (int group = 0; group < ROW_COUNT[level] / 3; group++) begin
-          {tree[level+1][2*group+1], tree[level+1][2*group]} =
-            compress(tree[level][3*group], tree[level][3*group+1], tree[level][3*group+2]);
-        end
-        for (int index = 3 * (ROW_COUNT[level] / 3); index < ROW_COUNT[level]; index++) begin
-          tree[level+1][index - ROW_COUNT[level] / 3] = tree[level][index];
-        end
-      end
-    end
-
-    always_ff @(posedge stage_clock[unit]) begin
-      sum_q   <= tree[5][0];
-      carry_q <= tree[5][1];
-    end
-
-    assign sum[unit]   = sum_q;
-    assign carry[unit] = carry_q;
+  // Stage 2: sum, carry and the running product
+  // The running sum is added from a row's second term on. a * R stays below
+  // 2^33 whenever a is in range, so 33 bits of the product are enough for
+  // every use.
+  always_comb begin
+    product_rows = compress(sum_q, carry_q, 36'({33{accumulate_continue_q}} & product_q));
+    product_next = product_rows[0][32:0] + product_rows[1][32:0];
   end
 
   pqs_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (product_enable_q),
+    .enable      (second_stage_enable_q),
     .test_enable (test_enable),
     .gated_clock (product_clock)
   );
 
-  // a * R stays below 2^33 whenever a is in range, so 33 bits of the
-  // product are enough for every use.
   always_ff @(posedge product_clock) begin
-    product_q <= sum[1][32:0] + carry[1][32:0];
+    product_q <= product_next;
   end
 
-  // Dot products
-  // A row's offset enters multiplier 0 as the addend of the row's first term,
-  // so the coefficients meet the unit only at the multiplier inputs. The
-  // running sum in accumulator_q is added from the second term on, and a
-  // row's last term goes to its own register: w in phase 6, the partial v in
-  // 8 (finished by multiplier 1 and loaded from its product in phase 13) and
-  // u in 11.
-  always_comb begin
-    offset_next     = ({29{offset_select_q[2]}} & offset[2])
-                    | ({29{offset_select_q[1]}} & offset[1])
-                    | ({29{offset_select_q[0]}} & offset[0]);
-    accumulate_rows = compress(sum[0], carry[0], 36'({29{accumulate_continue_q}} & accumulator_q));
-    accumulate      = accumulate_rows[0][28:0] + accumulate_rows[1][28:0];
-  end
-
-  always_ff @(posedge stage_clock[0]) begin
-    accumulator_q <= accumulate;
-  end
-
+  // Dot products: w in phase 6, v in 9 and u in 13
   pqs_clock_gate u_depth_gate (
     .clk         (clk),
     .enable      (phase_q[6]),
@@ -424,28 +365,28 @@ module pqs_projection (
 
   pqs_clock_gate u_vertical_gate (
     .clk         (clk),
-    .enable      (vertical_enable_q),
+    .enable      (phase_q[9]),
     .test_enable (test_enable),
     .gated_clock (vertical_clock)
   );
 
   pqs_clock_gate u_horizontal_gate (
     .clk         (clk),
-    .enable      (phase_q[11]),
+    .enable      (phase_q[13]),
     .test_enable (test_enable),
     .gated_clock (horizontal_clock)
   );
 
   always_ff @(posedge depth_clock) begin
-    depth_sum_q <= accumulate;
+    depth_sum_q <= product_next[28:0];
   end
 
   always_ff @(posedge vertical_clock) begin
-    vertical_sum_q <= phase_q[13] ? product_q[28:0] : accumulate;
+    vertical_sum_q <= product_next[28:0];
   end
 
   always_ff @(posedge horizontal_clock) begin
-    horizontal_sum_q <= accumulate;
+    horizontal_sum_q <= product_next[28:0];
   end
 
   // Leading-one normalisation of W in phase 7

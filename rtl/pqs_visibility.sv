@@ -1,5 +1,5 @@
 // Visibility filter and the eight-entry projected-query buffer. We request a
-// point from the queue at most every eight cycles, and only while an entry is
+// point from the queue at most every 16 cycles, and only while an entry is
 // free for it and for every point already in flight. A point's index is
 // written into its entry when its projection starts. The volume check is
 // registered in the cycle the projection is done, and the visible mask, view
@@ -34,11 +34,11 @@ module pqs_visibility (
   output logic             idle
 );
 
-  // pqs_projection takes a new point every eight cycles at most.
-  localparam logic [2:0] REQUEST_SPACING = 3'd7;
+  // pqs_projection takes a new point every 16 cycles at most.
+  localparam logic [3:0] REQUEST_SPACING = 4'd15;
 
   logic              point_request_q;
-  logic [2:0]        spacing_q;
+  logic [3:0]        spacing_q;
   logic [3:0]        reserved_q;
   logic              issue;
 
@@ -69,7 +69,7 @@ module pqs_visibility (
       if (issue) begin
         spacing_q <= REQUEST_SPACING;
       end else if (spacing_q != '0) begin
-        spacing_q <= spacing_q - 3'd1;
+        spacing_q <= spacing_q - 4'd1;
       end
       if (issue && !query_release) begin
         reserved_q <= reserved_q + 4'd1;
