@@ -98,8 +98,8 @@ long stream the block takes queries at the pace at which it finishes them,
 which is the slower of the projection and the lanes. The projection takes at
 most one query every 16 cycles, whatever the query. A query seen by ``n``
 cameras takes the lanes ``4n`` samples of 32/LANES cycles, and a query that
-no camera sees takes about 6 cycles of the lanes and the result port. With
-every page resident and results taken at once, the block therefore finishes:
+no camera sees takes only a few cycles of the lanes and the result port.
+With every page resident and results taken at once, the block finishes:
 
 ================================= =========== =========== ===========
 Stream                            LANES = 2   LANES = 4   LANES = 8
@@ -107,13 +107,15 @@ Stream                            LANES = 2   LANES = 4   LANES = 8
 one-view queries                  64          32          18
 two-view queries (workload)       128         64          32
 unseen queries                    16          16          16
+one-view, unseen, unseen          28.3        17.7        16
 ================================= =========== =========== ===========
 
 The figures are cycles a query. At LANES = 8 a one-view query takes two
 cycles more than its four samples, because the result of one query must
 leave before the lanes start the next. A stream that mixes seen and unseen
 queries runs at the slower of 16 cycles a query and the lanes' pace for the
-same mix.
+same mix. The mixed row is one one-view query followed by two unseen ones,
+repeated.
 
 Results
 -------

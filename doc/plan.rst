@@ -124,13 +124,12 @@ point. The interval keeps pace with the sampler on a stream of visible
 queries, since a one-view query takes the lanes 64 cycles at LANES = 2, 32 at 4 and
 18 at 8. A query that no camera sees costs the lanes only its end-of-query
 token, so a stream of such queries runs at the projection's pace of one
-query every 16 cycles. In general a stream runs at the slower of 16 cycles a
-query and the pace of the lanes and the result port, which is 64, 32 or 18
-cycles for a one-view query at LANES = 2, 4 or 8 and 6 cycles for an unseen
-one. Mixed streams with many unseen queries are therefore slower than in
-Release 1.0 at LANES = 4 and 8 (one seen query to two unseen ones at LANES =
-8 runs at 16 cycles a query, against about 12.3 before), and unchanged at
-LANES = 2 up to four unseen queries to one seen. The phase of each product is in the unit
+query every 16 cycles. A stream that mixes seen and unseen queries runs at
+the slower of 16 cycles a query and the lanes' own pace for that mix, so a
+mix with many unseen queries is slower than in Release 1.0 at LANES = 4 and
+8. One one-view query followed by two unseen ones, for example, takes 16.0
+cycles a query at LANES = 8, against 12.3 in Release 1.0, and is unchanged
+at 28.3 and 17.7 cycles at LANES = 2 and 4 (rate bench, runs/rate_1.rst). The phase of each product is in the unit
 description (doc/units.rst, Projection and visibility).
 
 Visibility

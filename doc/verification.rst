@@ -340,6 +340,92 @@ LANES = 2 a block that takes a sample every 16 cycles gives 32, and one that
 loses one cycle per query of two views (8 samples) gives 32.25. The goal is
 at most 32.
 
+Rate bench
+----------
+
+The rate bench ``pqs_rate_tb`` (``tb/pqs_rate_tb.sv`` and ``tb/rate.mk``)
+measures how fast the block finishes a long stream with its pages resident,
+which the workload run cannot show for the projection: a two-view query keeps
+the lanes busy for 128 cycles at LANES = 2, so any point interval up to that
+reads the same. The bench reuses the query source, result sink, slab source,
+port monitor and AHB master of ``pqs_tb`` with no backpressure. A query is
+offered in every cycle, ``result_ready`` stays high, and every slab request is
+taken and refilled at once. Every result is still compared with the case's
+expected results, so a fast but wrong block fails. The bench is not part of
+the sign-off configuration. ``make rate`` builds it at LANES 2, 4 and 8 and
+runs four streams on each build with seed 1, and CI runs it.
+
+=========== ================= ======================================== ============
+Stream      Case              Queries                                  Window from
+=========== ================= ======================================== ============
+one_view    ``rate_one_view`` 100, each seen by camera 2 alone, all on query 8
+                              the same four pages
+unseen      ``rate_unseen``   100, seen by no camera                   query 8
+workload    ``workload``      40, two views each, on eight pages       query 8
+mixed       ``rate_mixed``    600, one seen by camera 2 alone and then query 150
+                              two seen by none, repeated, on the
+                              one-view stream's four pages
+=========== ================= ======================================== ============
+
+With ``t(q)`` and ``n(q)`` as for the throughput figure, the window runs from
+query ``a``, the first query from the table's start on whose result starts
+after the last refill beat, to the last query ``b``. In the mixed stream
+``b`` is moved back until ``b - a`` is a multiple of three, so the window
+holds whole groups of one seen and two unseen queries. The bench prints:
+
+.. code-block:: text
+
+   cycles_per_query       = (t(b) - t(a)) / (b - a)
+   lane_cycles_per_sample = LANES * (t(b) - t(a)) / (n(a+1) + ... + n(b))
+
+It also prints the shortest and longest interval between result starts in
+the window (in the mixed stream, between results three queries apart), and a
+steady window shows the two equal. A run fails when its window holds fewer
+than 24 queries (300 in the mixed stream), or fewer than 200 samples in a
+stream that has samples. The mixed stream starts late because the projection
+fills the projected-query buffer while the pages load, and where the
+projection sets the pace the lanes work off that lead over the first few
+dozen queries. From query 8 its window would read about 15.9 cycles a query
+for a steady 16 at LANES = 8 (run rate-1b).
+
+Each figure is held to an upper bar, compared at the printed precision of a
+thousandth of a cycle, so a figure equal to its bar passes. The bars are in
+``tb/rate.mk``, cycles a query first and lane cycles a sample after it:
+
+=========== ============= ============= ============= ==================================
+Stream      LANES = 2     LANES = 4     LANES = 8     Source
+=========== ============= ============= ============= ==================================
+one_view    64, 32        32, 32        18, 36        Release 1.0's own figures
+unseen      16            16            16            the projection's interval of 16
+                                                      cycles a point (1.0 takes 8)
+workload    128, 32       64, 32        32, 32        Release 1.0's own figures
+mixed       28.333        17.667        16            the slower of 16 cycles a query
+                                                      and the lanes' pace for the mix,
+                                                      which is Release 1.0's own figure
+=========== ============= ============= ============= ==================================
+
+The rule for mixed streams is the one in the interface specification
+(Queries). Release 1.0's figures are measured with ``make rate-release``,
+which takes the RTL and ``design.json`` of the release commit (f8a3c06) from
+git and runs the bench on that copy (runs rate-1 and rate-1b). With its mix
+fixed, the mixed stream's lane figure is always ``3 LANES / 4`` times its
+cycles a query, so it is printed but not held, and a bar given for it fails
+the run.
+
+``make rate-bad`` copies the RTL, applies ``tests/cases/rate_damage.sed`` to
+``pqs_visibility.sv`` so that a point is requested only every 32 cycles, and
+runs the bench at LANES = 2. It passes only when the damage changed exactly
+three lines, every run finished, at least one run failed on a rate bar, and
+no run failed on anything else. The one-view and workload streams hide the
+damage, because their lanes need 64 and 128 cycles a query, so the unseen
+and mixed streams are the ones that fail. CI runs it beside ``make rate``.
+
+The rate bench measures with pages resident only, reads its figures at the
+result port, and runs one seed and one mix. With one seen query to two
+unseen ones the lanes need 85 and 53 cycles a group at LANES 2 and 4, more
+than the projection's 48, so the mixed stream holds the projection's
+interval only at LANES = 8. Mixes with more unseen queries are not run.
+
 Results
 -------
 

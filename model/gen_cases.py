@@ -741,9 +741,12 @@ def config_case():
 # Rate streams
 #
 # The rate bench measures the block's pace with pages resident and no
-# backpressure, so each stream is long enough for about a hundred queries
-# in the steady state and uses few enough pages to stay resident.
+# backpressure, so each stream uses few enough pages to stay resident. The
+# pure streams give about a hundred queries in the steady state. The mixed
+# stream is longer, because the projected-query buffer fills while the pages
+# load, and its window starts only once the lanes have worked off that lead.
 RATE_QUERIES = 100
+RATE_MIXED_GROUPS = 200
 
 
 def rate_one_view_case():
@@ -774,8 +777,33 @@ def rate_unseen_case():
     return Case("rate_unseen", writes, queries)
 
 
+def rate_mixed_case():
+    """One query that camera 2 alone sees, then two that no camera sees, repeated.
+
+    The seen queries come from the one-view stream's patch and share its four
+    pages. Each unseen pair lies under the camera ring at the height of the
+    seen query before it, so the stream is z-sorted and keeps its order.
+    """
+    stream = Stream(1313)
+    writes = configuration_writes(SURROUND_VOLUME, surround_rig())
+    config = configure(writes)
+    patch = resident_patch(config, polar_point(20.0, 120.0), views=1)
+    stream.shuffle(patch)
+    under_ring = [(16 * step_x, 16 * step_y) for step_x in range(-4, 5) for step_y in range(-4, 5)]
+    points = []
+    for seen in sorted(patch[:RATE_MIXED_GROUPS], key=lambda point: point[2]):
+        points.append(seen)
+        for _ in range(2):
+            unseen = stream.pick(under_ring) + (seen[2],)
+            assert plan_point(config, *unseen).view_count == 0, unseen
+            points.append(unseen)
+    queries = make_queries(points, level_weights, stream, first_index=0x5000)
+    assert queries == z_sorted(queries)
+    return Case("rate_mixed", writes, queries)
+
+
 def rate_cases():
-    return [rate_one_view_case(), rate_unseen_case()]
+    return [rate_one_view_case(), rate_unseen_case(), rate_mixed_case()]
 
 
 BUILDERS = {

@@ -13,8 +13,6 @@ module pqs_rate_tb #(
   localparam int EDGE_MARGIN_PS = 60;
   localparam int STALL_LIMIT = 5000;
   localparam int IDLE_POLL_LIMIT = 400;
-  localparam int WARM_UP_QUERIES = 8;
-  localparam int MIN_WINDOW_QUERIES = 24;
   localparam int MIN_WINDOW_SAMPLES = 200;
 
   // clocks and resets
@@ -381,10 +379,12 @@ module pqs_rate_tb #(
   endtask
 
   // The window runs from the first result that starts after the last refill
-  // beat and after the warm-up, to the last result. Its samples are those of
-  // the queries after the first, since the first query's samples were taken
-  // before its result started.
-  task automatic measure(string stream_name);
+  // beat and after the warm-up, to the last result, trimmed to whole
+  // repeats of the stream's pattern. Its samples are those of the queries
+  // after the first, since the first query's samples were taken before its
+  // result started.
+  task automatic measure(string stream_name, int warm_up_queries, int pattern_queries,
+                         int min_window_queries, bit hold_samples);
     int first;
     int last;
     int unsigned cycles;
@@ -397,26 +397,30 @@ module pqs_rate_tb #(
 
     last = u_result_sink.count - 1;
     first = -1;
-    for (int q = WARM_UP_QUERIES; q <= last; q++) begin
+    for (int q = warm_up_queries; q <= last; q++) begin
       if (u_result_sink.first_beat_cycle[q] > u_slab_source.last_beat_cycle) begin
         first = q;
         break;
       end
     end
+    if (first >= 0)
+      last -= (last - first) % pattern_queries;
     if (u_result_sink.received != u_result_sink.count || first < 0
-        || last - first < MIN_WINDOW_QUERIES) begin
+        || last - first < min_window_queries) begin
       fail($sformatf("%s: fewer than %0d queries in the window, nothing measured", stream_name,
-                     MIN_WINDOW_QUERIES));
+                     min_window_queries));
       return;
     end
 
     cycles = u_result_sink.first_beat_cycle[last] - u_result_sink.first_beat_cycle[first];
     samples = 0;
+    for (int q = first + 1; q <= last; q++)
+      samples += longint'(sample_counts[q+1]);
     shortest = cycles;
     longest = 0;
-    for (int q = first + 1; q <= last; q++) begin
-      samples += longint'(sample_counts[q+1]);
-      interval = u_result_sink.first_beat_cycle[q] - u_result_sink.first_beat_cycle[q-1];
+    for (int q = first + pattern_queries; q <= last; q++) begin
+      interval = u_result_sink.first_beat_cycle[q]
+               - u_result_sink.first_beat_cycle[q-pattern_queries];
       if (interval < shortest)
         shortest = interval;
       if (interval > longest)
@@ -424,7 +428,11 @@ module pqs_rate_tb #(
     end
     $display("rate: %s at LANES %0d, queries %0d to %0d, %0d samples, %0d cycles", stream_name,
              LANES, first, last, samples, cycles);
-    $display("rate: results start %0d to %0d cycles apart", shortest, longest);
+    if (pattern_queries == 1)
+      $display("rate: results start %0d to %0d cycles apart", shortest, longest);
+    else
+      $display("rate: results %0d queries apart start %0d to %0d cycles apart", pattern_queries,
+               shortest, longest);
 
     cycles_per_query = real'(cycles) / real'(last - first);
     $display("FIGURE cycles_per_query %0.3f", cycles_per_query);
@@ -442,13 +450,24 @@ module pqs_rate_tb #(
     end
     lane_cycles_per_sample = real'(LANES) * real'(cycles) / real'(samples);
     $display("FIGURE lane_cycles_per_sample %0.3f", lane_cycles_per_sample);
-    hold_to_bar("lane_cycles_per_sample", lane_cycles_per_sample, "lane_cycles_per_sample_bar");
+    if (hold_samples)
+      hold_to_bar("lane_cycles_per_sample", lane_cycles_per_sample, "lane_cycles_per_sample_bar");
+    else if ($test$plusargs("lane_cycles_per_sample_bar"))
+      fail($sformatf("%s holds cycles_per_query alone, but a lane_cycles_per_sample bar was given",
+                     stream_name));
+    else
+      $display("rate: lane_cycles_per_sample of %s follows from cycles_per_query, no bar",
+               stream_name);
   endtask
 
   // Main sequence
 
   string stream_name = "";
   string case_name = "";
+  int warm_up_queries = 8;
+  int pattern_queries = 1;
+  int min_window_queries = 24;
+  bit hold_samples = 1'b1;
   int seed = 1;
   real period_ns = 0.889;
   int unsigned watchdog_cycles = 100000;
@@ -509,6 +528,17 @@ module pqs_rate_tb #(
       "one_view": case_name = "rate_one_view";
       "unseen": case_name = "rate_unseen";
       "workload": case_name = "workload";
+      "mixed": begin
+        // One seen query then two unseen ones. The projected-query buffer
+        // fills while the pages load, and where the projection sets the pace
+        // the lanes spend a few dozen queries working off that lead, so the
+        // window starts late and holds whole groups of three.
+        case_name = "rate_mixed";
+        warm_up_queries = 150;
+        pattern_queries = 3;
+        min_window_queries = 300;
+        hold_samples = 1'b0;
+      end
       default: fail($sformatf("unknown stream '%s'", stream_name));
     endcase
 
@@ -527,7 +557,7 @@ module pqs_rate_tb #(
       stream();
       wait_idle();
       check_end();
-      measure(stream_name);
+      measure(stream_name, warm_up_queries, pattern_queries, min_window_queries, hold_samples);
     end
 
     $display("pqs_rate_tb: %0d cycles, %0d queries, %0d requests", cycle,

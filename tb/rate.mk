@@ -4,7 +4,7 @@ RATE_DIR ?= $(BUILD)/rate
 RATE_THREADS ?= 2
 RATE_TIMEOUT ?= 120
 RATE_LANES ?= 2 4 8
-RATE_STREAMS := one_view unseen workload
+RATE_STREAMS := one_view unseen workload mixed
 RATE_SEED := 1
 
 # RATE_SOURCE is a folder with rtl/ and design.json, so that the bench can
@@ -17,7 +17,7 @@ RATE_BINARIES := $(foreach lanes,$(RATE_LANES),$(RATE_DIR)/lanes$(lanes)/obj/Vpq
 
 # Bars in clk cycles, each an upper bound: cycles per query, then lane cycles
 # per sample. The unseen stream has no samples.
-# one-view: Release 1.0's own figures (runs/rate_1.rst), so that no change slows it
+# one-view: Release 1.0's own figures (run rate-1), so that no change slows it
 RATE_BARS_one_view_2 := 64.000 32.000
 RATE_BARS_one_view_4 := 32.000 32.000
 # one-view at LANES = 8: 1.0's figure, two cycles a query over 16 while the result buffer frees
@@ -30,6 +30,14 @@ RATE_BARS_unseen_8 := 16.000
 RATE_BARS_workload_2 := 128.000 32.000
 RATE_BARS_workload_4 := 64.000 32.000
 RATE_BARS_workload_8 := 32.000 32.000
+# mixed, one seen query then two unseen ones: the specification's rule, the
+# slower of 16 cycles a query and the lanes' pace for the same mix, which is
+# Release 1.0's own figure (28.333, 17.667 and 12.333 in run rate-1b). Its lane
+# cycles per sample are printed but not held, because with the mix fixed they
+# are cycles per query times 3 LANES / 4.
+RATE_BARS_mixed_2 := 28.333
+RATE_BARS_mixed_4 := 17.667
+RATE_BARS_mixed_8 := 16.000
 
 rate_bar_args = $(addprefix +cycles_per_query_bar=,$(word 1,$(1))) \
   $(addprefix +lane_cycles_per_sample_bar=,$(word 2,$(1)))
