@@ -38,13 +38,13 @@ foreach {name width height} [list core [um [$core dx]] [um [$core dy]] die $die_
     fail outline [format "%s is %.2f x %.2f um, not 5:4" $name $width $height]
   }
 }
-# The outline is frozen with the RTL (3b56ffb).
-set frozen_die {213.30 170.64}
+# The outline is frozen with the 1.1 RTL.
+set frozen_die {207.90 166.32}
 if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
   fail outline [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" $die_width $die_height {*}$frozen_die]
 }
-if {abs([lindex $core_size 0] - 207.90) > 0.001 || abs([lindex $core_size 1] - 166.32) > 0.001} {
-  fail outline "the flow sets a core of $core_size um, not the frozen 207.90 x 166.32 um"
+if {abs([lindex $core_size 0] - 202.50) > 0.001 || abs([lindex $core_size 1] - 162.00) > 0.001} {
+  fail outline "the flow sets a core of $core_size um, not the frozen 202.50 x 162.00 um"
 }
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $flow_dir/floorplan.odb

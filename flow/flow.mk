@@ -22,6 +22,12 @@ RTL_FILES ?= $(if $(DESIGN_JSON_FILES),$(DESIGN_JSON_FILES),$(sort $(wildcard rt
 # DFFHQx4 has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# SYNTH_HIERARCHICAL=1 keeps every module for the cell count by unit. Its
+# netlist has no flat register names, so it goes in a folder of its own and
+# never into the floorplan.
+SYNTH_HIERARCHICAL ?= 0
+SYNTH_KEEP := $(if $(filter 1,$(SYNTH_HIERARCHICAL)),SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0)
+
 ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pqs/base
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
@@ -47,14 +53,14 @@ define openroad_stage
 	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
+.PHONY: synth outline floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
   check-floorplan-bad cts route eco eco-vt finish gds gds-bad FORCE
 
 # Synthesis
 # The hash takes the RTL list from design.json, not the file, so a change to
 # the bench runs does not synthesize again.
 $(FLOW_DIR)/synth.hash: FORCE
-	$(call hash_inputs,$(RTL_FILES) flow/config.mk,$(LANES) $(SCAN_CHAINS) $(SYNTH_DONT_USE) $(RTL_FILES))
+	$(call hash_inputs,$(RTL_FILES) flow/config.mk,$(LANES) $(SCAN_CHAINS) $(SYNTH_DONT_USE) $(RTL_FILES)$(if $(SYNTH_KEEP), $(SYNTH_KEEP)))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in design.json or rtl/"; exit 1; }
@@ -64,12 +70,18 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	  PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(abspath $(RTL_FILES))" \
 	  LANES=$(LANES) SCAN_CHAINS=$(SCAN_CHAINS) NUM_CORES=$(FLOW_THREADS) \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth > $(FLOW_DIR)/logs/synth.log 2>&1 \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTH_KEEP) synth > $(FLOW_DIR)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/synth.log; exit 1; }
 	cp $(ORFS_WORK)/reports/asap7/pqs/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 synth: $(FLOW_DIR)/synth.v
+
+# Outline by the specification's rule, for the RTL freeze; the flow itself
+# takes the frozen core_size from the settings
+outline: $(FLOW_DIR)/synth.v
+	@mkdir -p $(FLOW_DIR)/reports
+	set -o pipefail; $(OPENROAD) flow/outline.tcl | tee $(FLOW_DIR)/reports/outline.txt | grep '^outline:'
 
 # Our own stages, each from the database of the one before
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.hash FORCE

@@ -5,9 +5,9 @@ set vt_flavors {LVT RVT SLVT}
 set site_name asap7sc7p5t
 
 # Floorplan
-# The outline is fixed at the RTL freeze: 154 steps of 1.35 by 1.08 um keep
+# The outline is fixed at the RTL freeze: 150 steps of 1.35 by 1.08 um keep
 # 5:4 on the site and row grid.
-set core_size {207.90 166.32}
+set core_size {202.50 162.00}
 set core_margin {2.7 2.16}
 set macro_halo 1.0
 set bank_channel_width 14.0
@@ -37,12 +37,14 @@ set north_pins {slab_request_* slab_refill_*}
 # Power grid
 set rail_width 0.018
 # M8 straps stay under 0.64 um, because each M5 to M8 stack leaves M6 pads
-# as tall as the M8 strap is wide (M6.W.2). M5 at half the M8 pitch feeds
-# the rails in the bank channels too.
+# as tall as the M8 strap is wide (M6.W.2). M5 at 5.4 um feeds the rails in
+# the bank channels too.
 set strap_width {M5 0.12 M8 0.6 M9 1.6}
 set strap_pitch {M5 5.4 M8 10.8 M9 10.8}
-# The M8 offset puts a strap within 0.6 um of each core edge, one net at
-# the bottom and the other at the top, and the other net 3.16 um in.
+# The M8 pitch is the largest up to 10.8 um that fits a whole number of
+# pitches between the first pair and the upper core edge (flow/pdn.tcl), so
+# the offset puts a strap within 0.6 um of each core edge, one net at the
+# bottom and the other at the top, and the other net 3.16 um in.
 set strap_offset {M5 0.3 M8 0.86 M9 4.0}
 # SRAM straps stay under the 0.48 um that M5.W.2 allows.
 set sram_strap_width 0.408
