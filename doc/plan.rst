@@ -37,12 +37,16 @@ The number of channel lanes, LANES, may be 2, 4 or 8. It was set to 2 at
 the first synthesis, which gave the cell count nearest the planned 52,000
 (runs/synth_lanes.rst).
 
-The 52,000 cells were an estimate made before the RTL. The frozen RTL
-synthesizes to 81,129 cells at LANES = 2 (run route-2), and we now plan with
-that figure. Most of the difference is in the six projection units, whose
-two 18 x 18 multipliers, reciprocal table and operand multiplexers come to
-about 5,500 cells each against 2,200 planned, and in the eight 279-bit
-visibility buffer entries with their read multiplexers. Scan, the clock
+The 52,000 cells were an estimate made before the RTL. Release 1.0
+synthesized to 81,129 cells at LANES = 2. Release 1.1 gives each projection
+unit one multiplier in place of two, and synthesizes to 74,254 cells
+(9,532 um2, run synth-1.1, runs/synth_1_1.rst), which is the planned size
+from 1.1 on. The rest of the difference from the estimate is in the six
+projection units, which still come to about 4,300 cells each against 2,200
+planned (reciprocal table, operand multiplexers for 13 products, and the
+registers of two points in flight), in the eight 279-bit visibility buffer
+entries with their two read multiplexers, and in the lanes, whose
+accumulators follow the 32 channels rather than LANES. Scan, the clock
 trees, the port buffers and repair add about a fifth after synthesis.
 
 Samples are taken in a fixed order: for each visible camera in increasing
@@ -357,12 +361,12 @@ refill is outstanding.
 Clocks, resets and modes
 ------------------------
 
-===== ======= ============================= ============================
-Clock Port    Period                        Domain
-===== ======= ============================= ============================
-clk   ``clk`` 889 ps (func), 10 ns (test)   everything but the AHB slave
-hclk  ``hclk`` 2.5 ns (func), 10 ns (test)  ``pqs_ahb_slave``
-===== ======= ============================= ============================
+===== ======== ============================= ============================
+Clock Port     Period                        Domain
+===== ======== ============================= ============================
+clk   ``clk``  889 ps (func), 10 ns (test)   everything but the AHB slave
+hclk  ``hclk`` 2.5 ns (func), 10 ns (test)   ``pqs_ahb_slave``
+===== ======== ============================= ============================
 
 The modes are ``func``, ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) and
 ``capture`` (``scan_en`` = 0, ``test_mode`` = 1). clk and hclk are
@@ -470,44 +474,65 @@ Floorplan
 ---------
 
 The die is a 5:4 rectangle at 53% starting utilization, counting standard
-cells after scan insertion and macros over the core. The plan's estimate was
-7,400 um2 of cells and 6,670 um2 of macros (ten fakerams: nine 256 x 64 at
-16.72 x 42.0 um and one 256 x 32 at 8.36 x 42.0 um), which gives a core of
-about 182 x 146 um.
+cells after scan insertion and macros over the core. The outline is derived
+once, from the synthesized netlist of the frozen RTL. Every flop is counted
+as the scan flop that replaces it (SDFHx\ *n* for DFFHQNx\ *n* of the same
+flavour), and the ten fakerams are added at their LEF size: nine 256 x 64
+at 16.72 x 42.0 um and one 256 x 32 at 8.36 x 42.0 um, 6,671 um2 in all.
+The sum divided by 0.53 is the core area asked for. Core sides are whole
+multiples of 1.35 um (five sites) by 1.08 um (four rows), which keeps 5:4
+exactly on the site and row grid, so a core of *n* steps has 1.458 *n*\ :sup:`2`
+um2 and we take the smallest *n* that covers the area asked for. Margins of
+2.70 um at the sides and 2.16 um at top and bottom keep the die at 5:4 too.
 
-The RTL is frozen from commit 3b56ffb on, and with it the outline. The
-synthesized netlist of that RTL has 11,555 um2 of standard cells once every
-flop is the scan flop that replaces it, and the ten fakerams take 6,671 um2.
-At 53% that asks for a core of 34,389 um2. Core sides are whole multiples of
-1.35 by 1.08 um, which keeps 5:4 exactly on the site and row grid, so the
-core is 207.90 x 166.32 um (34,578 um2, 52.7% starting utilization). With
-margins of 2.70 um at the sides and 2.16 um at top and bottom, the die is
-213.30 x 170.64 um, 5:4 as well. A later RTL change needs a reason from a
-report, a review or a failing test, and keeps this outline.
+Release 1.0 shows the rule at work. Its netlist (RTL of 3b56ffb) has 11,555
+um2 of cells after scan, so with the macros it asks for 34,389 um2. That
+needs 154 steps, a core of 207.90 x 166.32 um (34,578 um2, 52.7%) and a die
+of 213.30 x 170.64 um (36,398 um2).
 
-The eight slab banks form a 2 x 4 block centred on the north edge, about 95 x
-85 um. Each row holds two mirrored pairs whose pin edges face one of two
-vertical channels, 12 to 16 um wide, that run the full height of the block,
-so each channel serves four banks and holds their ports, hold buffers and the
-first crossbar level. Halos around the banks are 1 um or less. Refill and
-request pins spread along the north edge over the block, where M5 is free
-above the SRAMs but for their supply straps.
+The RTL of Release 1.1 is frozen from commit a581de2 on, and with it the
+outline. Its netlist has 10,558 um2 of cells after scan, which asks for
+32,508 um2, so the core is 150 steps, 202.50 x 162.00 um (32,805 um2,
+52.5%), and the die is 207.90 x 166.32 um (34,578 um2, against 36,398 um2
+in 1.0). ``make outline`` gives these figures from the
+flow's netlist, and the flow settings and the floorplan check hold them. A
+later RTL change needs a reason from a report, a review or a failing test,
+and keeps this outline.
+
+The eight slab banks form a 2 x 4 block centred on the north edge, 94.88 x
+86.02 um with the 2.016 um gap between its rows. Its top is the core top
+taken down to the M4 pitch, so it leaves 75.98 um of the core under it
+(80.30 um in 1.0). Each row holds two mirrored pairs whose pin edges face
+one of two vertical channels, 14 um wide, that run the full height of the
+block, so each channel serves four banks and holds their ports, hold
+buffers and the first crossbar level. Halos around the banks are 1 um.
+Refill and request pins spread along the north edge over the block, where
+M5 is free above the SRAMs but for their supply straps.
 
 The crossbar and the lane columns sit under the bank block, one column per
 lane, with the lane registers placed in bit order by our slice-placement
-script and the carry running up the column. The sampler sits between the
-lanes and the west channel, and the result buffer between the lanes and the
-south edge. The query and weight SRAMs are in the south-west corner with
-their pins facing east, ingress and queue beside them, and the projection
-units, the visibility filter and the pager north of them. The AHB slave and
-the configuration registers are in the south-east.
+script and the carry running up the column. A column starts 4 um under the
+block and takes 55% of the height below it, in whole rows per bit. With
+75.98 um under the block that is still six rows a bit, so a lane's 24-bit
+words span 38.88 um. The sampler sits between the lanes and
+the west channel, and the result buffer between the lanes and the south
+edge. The query and weight SRAMs are in the south-west corner with their
+pins facing east, ingress and queue beside them, and the projection units,
+the visibility filter and the pager north of them. The AHB slave and the
+configuration registers are in the south-east.
 
 The through bus enters on M4 along the west edge and leaves along the east
 edge at the height of the bank block. Stage-one flops stand in a strip along
 the west edge and stage-two flops along the east edge, so each port hop is
-short and the full-width hop gets a whole cycle. Over the bank block that hop
-runs on M6, where the 85 um block height gives about 1,300 tracks for 513
-wires, and it needs no repeaters (about 2 kOhm and 30 fF end to end).
+short and the full-width hop gets a whole cycle. The pins take every third
+M4 track of the block's height less 1 um at each end, which does not
+depend on the outline. Over the bank block the hop runs on M6, where the
+86 um block height gives about 1,300 tracks for 513 wires, and it needs no
+repeaters (about 2 kOhm and 30 fF end to end).
+
+The south pins are in three groups given as fractions of the die width:
+queries from 4% to 30%, results from 34% to 62%, and AHB-Lite, scan, clocks
+and resets from 66% to 97%.
 
 Signals route on M2 to M7. M8 and M9 carry only the power grid.
 
@@ -522,27 +547,68 @@ itself takes no drop in the block's own analysis, and every M9 pin must be
 joined by the chip's grid. We size the block for about 1% (7 mV) and keep the
 other half for routed designs that draw more and for the chip grid's share.
 
-=========== ============================= ======== ===========================
-Layer       Shapes                        Pitch    Connection
-=========== ============================= ======== ===========================
-M9          1.6 um vertical straps, pins  10.8 um  to M8 (V8, 0.114 um cuts)
-M8          0.6 um horizontal straps      10.8 um  to M5 (V5 to V7, 0.078 um)
-M5, core    0.12 um vertical straps       5.4 um   to M2 (V2 to V4)
-M5, SRAMs   0.408 um straps over each     4.0 um   to the SRAM's M4 stripes
-            SRAM, from 2.0 um
-M1, M2      0.018 um rails                0.54 um  V1 along the rail
-=========== ============================= ======== ===========================
+=========== ============================= ============= ======================
+Layer       Shapes                        Pitch         Connection
+=========== ============================= ============= ======================
+M9          1.6 um vertical straps, pins  10.8 um       to M8 (V8, 0.114 um
+                                                        cuts)
+M8          0.6 um horizontal straps      10.512 um     to M5 (V5 to V7,
+                                          (from the     0.078 um)
+                                          core height)
+M5, core    0.12 um vertical straps       5.4 um        to M2 (V2 to V4)
+M5, SRAMs   0.408 um straps over each     4.0 um        to the SRAM's M4
+            SRAM, from 2.0 um                           stripes
+M1, M2      0.018 um rails                0.54 um       V1 along the rail
+=========== ============================= ============= ======================
 
-The two nets' straps run in pairs 2 um apart on M8 and M9. The first M8 pair
-starts 0.86 um above the core's lower edge, which puts an M8 strap within
-0.6 um of each core edge, one net's at the lower edge and the other's at the
-upper. The other net's nearest strap is then 3.16 um in, which costs about
-0.5 mV at the edge rows. M8 straps stay
-under 0.64 um, because each M5 to M8 stack leaves an M6 pad as tall as the
-M8 strap is wide (M6.W.2). M5 straps over an SRAM stay under the 0.48 um
-that M5.W.2 allows. The stacks from the SRAM straps land on the same M8
-rows as the core stacks, so they block no further M6 tracks for the through
-bus over the bank block (16 rows of pads over its 86 um).
+The two nets' straps run in pairs 2 um apart on M8 and M9, VSS first. On M8
+each net must have a strap near each core edge, because the M5 straps and
+the rails of the edge rows hang from the last M8 strap of their net, and
+route-2 showed what a gap costs there: with no VDD strap in the top 8.2 um,
+the top of the west bank channel reached 2.42% (runs/route_2.rst).
+
+The first M8 pair is centred 0.86 um above the core's lower edge, so the
+lowest VSS strap ends 0.56 um above that edge and the lowest VDD strap
+3.16 um above it. The pitch then makes the top edge the mirror of the
+bottom, with the highest VDD strap 0.56 um under the top edge and the VSS
+strap of its pair 3.16 um under it. A core of height *H* takes *k* pitches
+between its lowest and highest pair, where
+
+  *p* = (*H* - 4.32 um) / *k*,
+
+4.32 um being the 0.86 um offset, the 2.6 um from a VSS strap's centre to
+its VDD partner's, the 0.3 um half width and the 0.56 um gap. *k* is the
+smallest count that keeps *p* at or under 10.8 um, and *p* is taken down to
+the 0.001 um grid, which leaves the top gap between 0.56 and 0.58 um. For
+1.0's 166.32 um this gives 15 pitches of exactly 10.8 um. For 162.00 um it
+gives 15 pitches of 10.512 um, so there are 16 pairs. 1.0's pitch fits only
+where *H* - 4.32 um is a whole number of 10.8 um pitches (144 or 154 steps
+near this size). A core of 149 steps with the 1.0 pitch, for example, would
+leave its last VSS strap 8.56 um and its last VDD strap 5.96 um under the
+top edge.
+
+The spans and free ends of the drop table below that hang between M8 rows
+are at most one M8 pitch long, so with *p* at most 10.8 um none of their
+bounds grows, and a span between two straps drops by (*p* / 10.8)\ :sup:`2`.
+The cost is in M6 tracks over the bank block. Each M8 strap there leaves a
+row of M6 landing pads as tall as the strap is wide, about 10 tracks, and
+17 straps cross the block's 86 um against 16 in 1.0.
+M8 straps stay under 0.64 um, because each M5 to M8 stack leaves an M6 pad
+as tall as the M8 strap is wide (M6.W.2). M5 straps over an SRAM stay under
+the 0.48 um that M5.W.2 allows. The stacks from the SRAM straps land on the
+same M8 rows as the core stacks, so they block no further M6 tracks for the
+through bus.
+
+M9 keeps 1.0's pitch and places its first VSS strap 4.0 um in from the
+core's west edge, with VDD 3.6 um east of it. The supply pins therefore stay
+on the same lines from the die origin as in 1.0 (VSS at 6.7 um and VDD at
+10.3 um, then every 10.8 um), so a top grid at 10.8 um serves both releases.
+pdngen builds a strap wherever its centre lies inside the core. At 202.50 um
+that gives 19 VSS and 19 VDD straps. The last VSS strap ends 3.30 um inside
+the core's east edge and the last VDD strap 0.30 um past it (8.70 and 5.10
+um inside in 1.0). A strap whose centre falls less than 0.8 um inside the
+east edge stands up to 0.75 um past it into the margin, as at core widths
+of 191.70, 198.45 and 202.50 um.
 
 Loads
 ~~~~~
