@@ -499,11 +499,11 @@ flow's netlist, and the flow settings and the floorplan check hold them. A
 later RTL change needs a reason from a report, a review or a failing test,
 and keeps this outline.
 
-The eight slab banks form a 2 x 4 block centred on the north edge, 94.88 x
+The eight slab banks form a 2 x 4 block centred on the north edge, 98.88 x
 86.02 um with the 2.016 um gap between its rows. Its top is the core top
 taken down to the M4 pitch, so it leaves 75.98 um of the core under it
 (80.30 um in 1.0). Each row holds two mirrored pairs whose pin edges face
-one of two vertical channels, 14 um wide, that run the full height of the
+one of two vertical channels, 16 um wide, that run the full height of the
 block, so each channel serves four banks and holds their ports, hold
 buffers and the first crossbar level. Halos around the banks are 1 um.
 Refill and request pins spread along the north edge over the block, where

@@ -10,7 +10,7 @@ set site_name asap7sc7p5t
 set core_size {202.50 162.00}
 set core_margin {2.7 2.16}
 set macro_halo 1.0
-set bank_channel_width 14.0
+set bank_channel_width 16.0
 # The two bank rows stand two halos apart, so the pins along a bank's lower
 # edge keep their spacing to the bank below.
 set bank_row_gap 2.016
