@@ -19,6 +19,12 @@ named with it. The run records in ``runs/`` give the tool lines behind
 every figure; runs/route_8.rst is the record of the release run and
 runs/route_7.rst that of the runs that led to its flow.
 
+Release 1.1 gives each projection unit one multiplier (74,254 cells after
+synthesis, runs/synth_1_1.rst) and a smaller outline, die 207.90 x 166.32
+um with 16 um bank channels. Its RTL is frozen, and its first full pass is
+``route-9`` (runs/route_9.rst). The figures in this report stay those of
+the released 1.0 until 1.1 is signed off.
+
 Synthesis and size
 ------------------
 

@@ -16,6 +16,13 @@ every such figure here is from ``route-8``, the release run of Release
 1.0 (runs/route_8.rst), and from the views that ``make views`` built from
 its final database, unless an earlier run is named.
 
+Release 1.1, now at its RTL freeze, keeps every port and its behaviour but
+one rate: a stream of queries that no camera sees now runs at one query
+every 16 cycles (interface specification, Queries). Its macro is smaller,
+207.90 x 166.32 um, and its M9 supply pins stay on 1.0's lines from the
+origin (VSS at 6.7 um, VDD at 10.3 um, then every 10.8 um), so a top grid
+drawn for 1.0 also serves it. Its views and figures come with its release.
+
 Outline and pins
 ----------------
 

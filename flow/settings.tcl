@@ -10,6 +10,9 @@ set site_name asap7sc7p5t
 set core_size {202.50 162.00}
 set core_margin {2.7 2.16}
 set macro_halo 1.0
+# At 14 um the mouths of the lower bank channels kept six global-route
+# overflows in the 1.1 outline, and repair on the global route then
+# crawled (route-9a), so the channels take the 16 um that the plan allows.
 set bank_channel_width 16.0
 # The two bank rows stand two halos apart, so the pins along a bank's lower
 # edge keep their spacing to the bank below.

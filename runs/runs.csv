@@ -44,3 +44,12 @@ ecovt,9a73cae,threshold-voltage ECO (trial on ecoslew's result),2,,2.4,0.0,7.9,,
 route-7,9a73cae,clean make signoff: GDS and whole sign-off (SIGNOFF FAIL on one clock pin's slew at TT),2,92182,10.5,0.0,0.5,0,0,13395,runs/route_7.rst
 route-7b,1e04d9e,route-7 continued from its ECO (clock pin moved): GDS and whole sign-off (SIGNOFF PASS),2,92181,6.1,0.0,0.5,0,0,13395,runs/route_7.rst
 route-8,f8a3c06,release run: clean make signoff in one go (SIGNOFF PASS 28) then views and signoff run --release (SIGNOFF PASS 29),2,92181,6.1,0.0,0.5,0,0,13395,runs/route_8.rst
+synth-1.1,a581de2,synthesis (one multiplier per projection unit),2,74254,,,,,,16203,runs/synth_1_1.rst
+synth-h-1.0,f8a3c06,hierarchical synthesis for the split by unit,2,84699,,,,,,17654,runs/synth_1_1.rst
+synth-h-1.1,a581de2,hierarchical synthesis for the split by unit,2,77580,,,,,,16697,runs/synth_1_1.rst
+rate-1,f8a3c06,rate bench on the 1.0 RTL (LANES 2 4 8),,,,,,,,,runs/rate_1.rst
+rate-1b,a581de2,rate bench on the 1.1 RTL (LANES 2 4 8),,,,,,,,,runs/rate_1.rst
+route-9a,d04dda0,global route with 14 um bank channels (6 overflows after 50 extra rounds; repair crawled; stopped),2,,-471.3,-211117.3,-45.9,6,,,runs/route_9.rst
+route-9,09876f0,first 1.1 pass: global route (no overflow) and detailed route (0 markers); ECO stopped with 291 router markers,2,,-0.1,-0.1,-9.3,0,0,,runs/route_9.rst
+eco-pad,09876f0 + padding trial,ECO with a site of padding on moving cells (the same DRT-1231; stopped),2,,,,,,,,runs/route_9.rst
+route-9n,09876f0,route-9's routed database finished without the ECO: GDS and whole sign-off (SIGNOFF FAIL 24 passed),2,85905,-25.2,-650.3,-2.7,0,0,12468,runs/route_9.rst

@@ -20,64 +20,76 @@ doc/integration.rst and the implementation report in doc/implementation.rst.
 
 ## Status
 
-**Release 1.0, signed off.** The release run `route-8` is one `make
-signoff SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--record` in one go, from a clean
-clone of commit f8a3c06 with an empty build/, followed in the same clone by
-`make views check-views` and `signoff run signoff/pqs.toml --release`
-(runs/route_8.rst):
+**Release 1.0 is the signed-off release.** Its release run `route-8`
+(runs/route_8.rst) is one `make signoff SIGNOFF_THREADS=10
+SIGNOFF_FLAGS=--record` from a clean clone of commit f8a3c06 with an empty
+build/, followed in the same clone by `make views check-views` and
+`signoff run signoff/pqs.toml --release`: `SIGNOFF PASS pqs: 28 passed`,
+our own checks pass, and `--release` gives `SIGNOFF PASS pqs: 29 passed`.
+Its outline is 213.30 x 170.64 um. To rebuild it, clone the repository,
+check out f8a3c06, point build/ at an empty folder and run the same three
+commands; every stage database of route-8 repeated route-7b's by MD5.
+runs/signoff.csv still holds route-8's figures.
 
-- `make signoff`: `SIGNOFF PASS pqs: 28 passed` (frozen, antenna,
-  rebuilt, levels, faults and record not applicable), our own checks all
-  pass, and `--record` wrote runs/signoff.csv; 1 h 58 min.
-- `make views check-views`: every view built from the final database,
-  and two instances of the block link (`PASS views`).
-- `signoff run --release`: `SIGNOFF PASS pqs: 29 passed` (record
-  compared, 16 of 16), with the report's release flag set; 22 min.
+**Release 1.1 is at its RTL freeze.** Each projection unit computes its 13
+products on one multiplier and takes a point every 16 cycles (the
+specification, Projection; runs/synth_1_1.rst), which brings synthesis
+from 81,129 to 74,254 cells. The RTL is frozen from commit a581de2 on, and
+with it the outline derived from that netlist: die 207.90 x 166.32 um
+(34,578 um2, 5.0% under 1.0's 36,398 um2), core 202.50 x 162.00 um, fixed
+in the flow settings and held by the floorplan check (the specification,
+Floorplan). The locked bench, mutants and coverage pass on the frozen RTL,
+and the rate bench shows every stream at 1.0's pace or better, except
+unseen queries (16 cycles, the specification's interval) and a mix with
+many unseen queries at LANES = 8 (runs/rate_1.rst). The first full pass is
+`route-9` (runs/route_9.rst), made from commit 09876f0's flow:
 
-Commit f8a3c06 carries the flow of commit 1e04d9e and the RTL frozen at
-3b56ffb. The commits after it up to the release change only records and
-documents. route-8's stage databases match those of `route-7b`
-(runs/route_7.rst) by MD5 from the floorplan to the final database.
+- Global route ends with no overflow once the bank channels are 16 um
+  wide (at 14 um, run `route-9a`, the lower channel mouths kept six
+  overflows and repair crawled), with setup -0.1 ps at SS and hold -9.3 ps
+  at FF. Detailed route ends with no marker.
+- The ECO stage fails: its detailed route stops twice on DRT-1231 (no
+  access point for a flop's SI pin) and the third attempt leaves 291
+  router markers, so `make signoff` stops there. This is the first item of
+  closure.
+- A whole `signoff run` on the routed database with the ECO left out
+  (`route-9n`) gives `SIGNOFF FAIL pqs: 24 passed; failed: slack, clocks,
+  electrical, record`. Bench, gate simulation, mutants, coverage,
+  equivalence, DRC, LVS, routing, IR drop and the goals pass. Setup is
+  -25.2 ps at SS and hold -2.7 ps at FF before any ECO repair, 278 pins
+  are over the slew limit, two port registers over the skew limit and
+  three clock pins over 60 ps at TT. Our own slice, cell, clock and scan
+  checks pass on it.
 
-Nothing is open against a target. Three figures pass with little in
-hand: hold at FF (+0.47 ps, from the sampler's `read_word_q[1]` into bank
-3's SRAM address pin, an estimate on the typical-only SRAM views),
-clock-pin slew at TT (57.8 of 60 ps) and setup at SS (+6.1 ps). Every
-timing figure that touches an SRAM rests on the fakeram typical-only
-views and is an estimate; power and IR drop rest on 3 mW per SRAM.
-signoff/pending lists four items that no target depends on: the
-four-state check runs Icarus on Yosys's elaboration, two mutants that no
-port can show, and the throughput at LANES = 8, which is not built.
+Closure of 1.1 and its release run are the next step, and 1.1 is not
+signed off. Until it is, 1.0 stays the release, the views and the
+integration notes are 1.0's, and the new die area is not yet a locked
+limit (the specification's ceiling is still 1.0's).
 
-The RTL is frozen from commit 3b56ffb on, and with it the outline: die
-213.30 x 170.64 um, core 207.90 x 166.32 um, fixed in the flow settings
-(doc/plan.rst, Floorplan).
-
-| Target | Specification | Measured | Run | State |
+| Target | Specification | 1.0, `route-8` | 1.1 first pass, `route-9` | 1.1 state |
 |---|---|---|---|---|
-| Testbench on the RTL and both netlists | every run passes | bench 15 of 15, gatesim 22 of 22 | `route-8` | closed |
-| Throughput, lane cycles per sample | at most 32 | 32.0 | `route-8` | closed |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `route-8` | closed (two survivors no test can show, listed) |
-| Coverage, lines and branches | 90% | 100%, 100% | `route-8`, and in CI | closed |
-| Equivalence and RTL match | proved | equiv and rtl pass | `route-8` | closed |
-| Crossings and structure | listed schemes | pass | `route-8` | closed |
-| Cells | at most 104,000 (planned 81,129 after synthesis) | 81,129 synthesized, 92,181 placed | `route-8` | closed |
-| Setup, 889 ps | no negative slack | +6.1 ps at SS, +135.6 ps at TT, +189.5 ps at FF | `route-8` | closed |
-| Hold, all modes | no negative slack | +19.5 ps at SS, +17.2 ps at TT, +0.47 ps at FF | `route-8` | closed (thin at FF) |
-| Port skew | 44.5 ps | 34.5 ps at SS, 27.0 at TT, 24.1 at FF; 0 of 2,382 port registers over | `route-8` | closed |
-| Clock-pin slew at TT | 60 ps | 57.8 ps, 0 of 12,896 pins over | `route-8` | closed |
-| Electrical | slew 320 ps, capacitance | 0 pins over; worst 0.289 ns, 17.7 fF | `route-8` | closed |
-| Static IR drop | 2% per rail | VDD 1.02%, VSS 1.00% | `route-8` | closed |
-| DRC, routing, LVS, grid | clean | pass | `route-8` | closed |
-| Antenna | clean | N/A: the kit has no antenna rules | `route-8` | closed |
-| Power on the workload | figure only | 88.5 mW | `route-8` | recorded |
-| SLVT share | at most 28% of cells | 5.09% | `route-8`, `make check-cells` | closed |
-| Slice placement after routing | none more than one row away | 2,626 registers, none moved | `route-8`, `make check-slice` | closed |
-| Scan shift through every chain | every chain shifts | 27 chains, 12,896 flops | `route-8`, `make scan-shift` | closed |
-| Four-state check after reset | no unknown control output | FOURSTATE PASS | `route-8` | closed |
-| Outline | 5:4, 53% starting utilization, die at most 36,398 um2 | 213.30 x 170.64 um | `route-8` | closed |
-| Views | LEF, Liberty SS and FF, netlists, SPEF, SDC | built from route-8's final database; 1,716 ports in LEF and both Liberty files, two instances link | `route-8`, `make views check-views` | closed |
-| Release run | one clean `make signoff`, `make views`, `--release` | `make signoff` SIGNOFF PASS (28 passed) and own checks pass; views built and linked; `--release` SIGNOFF PASS (29 passed), release flag set | `route-8` | closed |
+| Testbench on the RTL and both netlists | every run passes | bench 15 of 15, gatesim 22 of 22 | bench 15 of 15, gatesim 22 of 22 (`route-9n`) | passes |
+| Throughput, lane cycles per sample | at most 32 | 32.0 | 32.0 | passes |
+| Rate bench, cycles a query | no stream slower than 1.0, unseen at most 16 | 64/32/18 one-view, 8 unseen (`rate-1`) | 64/32/18 one-view, 16 unseen (`rate-1b`) | passes, in CI |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | passes |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | passes |
+| Equivalence and RTL match | proved | pass | pass (`route-9n`) | passes |
+| Crossings and structure | listed schemes | pass | pass (`route-9n`) | passes |
+| Cells | at most 104,000 | 81,129 synthesized, 92,181 placed | 74,254 synthesized, 85,905 placed without the ECO | passes |
+| Setup, 889 ps | no negative slack | +6.1 ps at SS | -25.2 ps at SS, 73 endpoints, no ECO | open |
+| Hold, all modes | no negative slack | +0.47 ps at FF | -2.7 ps at FF, 2 endpoints, no ECO | open |
+| Port skew | 44.5 ps | 34.5 ps at SS | 62.6 ps at SS, 2 of 2,383 registers | open |
+| Clock-pin slew at TT | 60 ps | 57.8 ps | 241.9 ps, 3 of 12,213 pins | open |
+| Electrical | slew 320 ps, capacitance | 0 pins over | 278 pins over at SS, worst 0.72 ns | open |
+| Static IR drop | 2% per rail | VDD 1.02%, VSS 1.00% | VDD 0.63%, VSS 0.71% | passes |
+| DRC, routing, LVS, grid | clean | pass | pass (`route-9n`) | passes |
+| Power on the workload | figure only | 88.5 mW | 89.3 mW | recorded |
+| SLVT share | at most 28% of cells | 5.09% | 5.08% | passes |
+| Slice placement after routing | none more than one row away | 2,626 registers, none moved | 2,626 registers, none moved | passes |
+| Scan shift through every chain | every chain shifts | 27 chains, 12,896 flops | 27 chains, 12,213 flops (`route-9n`) | passes |
+| Outline | 5:4, 53% starting utilization, die at most 36,398 um2 | 213.30 x 170.64 um | 207.90 x 166.32 um, 52.5% | frozen |
+| ECO and GDS in `make signoff` | the flow runs to GDS | pass | ECO stops with 291 router markers | open |
+| Release run | one clean `make signoff`, `make views`, `--release` | SIGNOFF PASS (28, then 29 with `--release`) | not made | open |
 
 ## Layout of the repository
 
@@ -107,9 +119,12 @@ result goes; nothing under it is committed.
 
 This is what `.ci/run` calls. It runs, side by side, the reference model's
 self-test, the four-state check, `signoff run --only
-lock,design,bench,mutants,coverage`, and the flow through placement with
-its constraint checks, `signoff run --early` on the placed database and the
-floorplan check, which also holds the frozen outline.
+lock,design,bench,mutants,coverage`, the rate bench at LANES 2, 4 and 8
+(`make rate`) with its failure on a projection held to 32 cycles (`make
+rate-bad`), and the flow through placement with its constraint checks,
+`signoff run --early` on the placed database and the floorplan check, which
+also holds the frozen outline. It took 387 s on commit 09876f0 from a clean
+clone with an empty HOME.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the whole
 `signoff run` and our own checks (scan shift, four-state, slice
@@ -120,6 +135,6 @@ every check passes. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 `make views` then writes the hand-off views from the final database, and
 `make check-views` reads them with two instances of the block. Other
-targets: `make bench` (every bench run), `make model` (Murphi),
-`make vectors`, `make place`, `make gds`, `make check-layout`,
+targets: `make bench` (every bench run), `make rate`, `make model` (Murphi),
+`make vectors`, `make outline`, `make place`, `make gds`, `make check-layout`,
 `make scan-shift`, `make signoff-function`.
