@@ -715,7 +715,8 @@ unit was not read for this review.
      - Offset and pitch are derived again for the 1.1 core height, the M9
        straps counted again, and the block holds 1.0's share of the drop
        (1.02% and 1.00%) (specification, Power grid).
-     - IR drop of the first 1.1 pass (runs/route_9.rst).
+     - IR drop of the first 1.1 pass, ``route-9n``: VDD 0.63%, VSS 0.71%
+       with 16 M8 pairs at 10.512 um (runs/route_9.rst). Closed.
    * - A2
      - The locked bench cannot see the projection's rate. The two-view
        workload reads 32.000 lane cycles a sample for any point interval up
