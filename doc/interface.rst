@@ -21,48 +21,48 @@ Parameter       Default Meaning
 Ports
 -----
 
-============================= ===== ====== ========================================
-Port                          Dir   Width  Description
-============================= ===== ====== ========================================
-``clk``                       in    1      core clock, 1.125 GHz
-``rst_n``                     in    1      core reset, active low, asynchronous
-``hclk``                      in    1      AHB-Lite clock, 400 MHz
-``hresetn``                   in    1      AHB-Lite reset, active low, asynchronous
-``query_valid``               in    1      query offered
-``query_ready``               out   1      query accepted when both are high
-``query_data``                in    96     query, fields below
-``result_valid``              out   1      result beat offered
-``result_ready``              in    1      result beat taken when both are high
-``result_data``               out   128    eight INT16 channels
-``result_index``              out   16     the query's output index
-``result_last``               out   1      set on the fourth beat of a result
-``slab_request_valid``        out   1      page request offered
-``slab_request_ready``        in    1      request taken when both are high
-``slab_request_page``         out   32     page number
-``slab_refill_valid``         in    1      refill beat offered
-``slab_refill_ready``         out   1      beat taken when both are high
-``slab_refill_data``          in    256    one voxel, 32 INT8 channels
-``through_in_valid``          in    1      through-bus valid
-``through_in_data``           in    512    through-bus data
-``through_out_valid``         out   1      ``through_in_valid`` of two cycles before
-``through_out_data``          out   512    ``through_in_data`` of two cycles before
-``ahb_hsel``                  in    1      AHB-Lite select
-``ahb_haddr``                 in    12     byte address
-``ahb_htrans``                in    2      transfer type
-``ahb_hwrite``                in    1      write
-``ahb_hsize``                 in    3      size; only 2 (word) is accepted
-``ahb_hburst``                in    3      ignored
-``ahb_hprot``                 in    4      ignored
-``ahb_hwdata``                in    32     write data
-``ahb_hready``                in    1      previous transfer done
-``ahb_hrdata``                out   32     read data
-``ahb_hreadyout``             out   1      this slave's transfer done
-``ahb_hresp``                 out   1      0 OKAY, 1 ERROR
-``scan_en``                   in    1      scan shift enable
-``test_mode``                 in    1      test mode (reset bypass)
-``scan_in``                   in    SCAN_CHAINS  chain inputs
-``scan_out``                  out   SCAN_CHAINS  chain outputs
-============================= ===== ====== ========================================
+============================= ===== =========== ========================================
+Port                          Dir   Width       Description
+============================= ===== =========== ========================================
+``clk``                       in    1           core clock, 1.125 GHz
+``rst_n``                     in    1           core reset, active low, asynchronous
+``hclk``                      in    1           AHB-Lite clock, 400 MHz
+``hresetn``                   in    1           AHB-Lite reset, active low, asynchronous
+``query_valid``               in    1           query offered
+``query_ready``               out   1           query accepted when both are high
+``query_data``                in    96          query, fields below
+``result_valid``              out   1           result beat offered
+``result_ready``              in    1           result beat taken when both are high
+``result_data``               out   128         eight INT16 channels
+``result_index``              out   16          the query's output index
+``result_last``               out   1           set on the fourth beat of a result
+``slab_request_valid``        out   1           page request offered
+``slab_request_ready``        in    1           request taken when both are high
+``slab_request_page``         out   32          page number
+``slab_refill_valid``         in    1           refill beat offered
+``slab_refill_ready``         out   1           beat taken when both are high
+``slab_refill_data``          in    256         one voxel, 32 INT8 channels
+``through_in_valid``          in    1           through-bus valid
+``through_in_data``           in    512         through-bus data
+``through_out_valid``         out   1           ``through_in_valid`` of two cycles before
+``through_out_data``          out   512         ``through_in_data`` of two cycles before
+``ahb_hsel``                  in    1           AHB-Lite select
+``ahb_haddr``                 in    12          byte address
+``ahb_htrans``                in    2           transfer type
+``ahb_hwrite``                in    1           write
+``ahb_hsize``                 in    3           size; only 2 (word) is accepted
+``ahb_hburst``                in    3           ignored
+``ahb_hprot``                 in    4           ignored
+``ahb_hwdata``                in    32          write data
+``ahb_hready``                in    1           previous transfer done
+``ahb_hrdata``                out   32          read data
+``ahb_hreadyout``             out   1           this slave's transfer done
+``ahb_hresp``                 out   1           0 OKAY, 1 ERROR
+``scan_en``                   in    1           scan shift enable
+``test_mode``                 in    1           test mode (reset bypass)
+``scan_in``                   in    SCAN_CHAINS chain inputs
+``scan_out``                  out   SCAN_CHAINS chain outputs
+============================= ===== =========== ========================================
 
 Fields
 ~~~~~~

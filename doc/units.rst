@@ -26,29 +26,29 @@ are low in the first cycle of a reset.
 Instances
 ---------
 
-================================ =================== =========================
-Instance                         Module              Notes
-================================ =================== =========================
-``u_clk_reset_sync``             ``pqs_reset_sync``  rst_n to clk
-``u_hclk_reset_sync``            ``pqs_reset_sync``  hresetn to hclk
-``u_ingress``                    ``pqs_ingress``
-``u_queue``                      ``pqs_queue``       ``u_query_sram``,
-                                                     ``u_weight_sram`` inside
-``gen_projection[c].u_projection`` ``pqs_projection`` c = 0 to 5
-``u_visibility``                 ``pqs_visibility``  holds the projected-query
-                                                     buffer
-``u_pager``                      ``pqs_pager``       holds the slot table
-``u_refill``                     ``pqs_refill``
-``u_sampler``                    ``pqs_sampler``
-``gen_bank[b].u_bank``           ``pqs_slab_bank``   b = 0 to 7, ``u_sram``
-                                                     inside
-``u_crossbar``                   ``pqs_crossbar``
-``gen_lane[l].u_lane``           ``pqs_lane``        l = 0 to LANES-1
-``u_result``                     ``pqs_result``
-``u_through_bus``                ``pqs_through_bus``
-``u_ahb_slave``                  ``pqs_ahb_slave``   hclk
-``u_config``                     ``pqs_config``
-================================ =================== =========================
+================================== =================== =========================
+Instance                           Module              Notes
+================================== =================== =========================
+``u_clk_reset_sync``               ``pqs_reset_sync``  rst_n to clk
+``u_hclk_reset_sync``              ``pqs_reset_sync``  hresetn to hclk
+``u_ingress``                      ``pqs_ingress``
+``u_queue``                        ``pqs_queue``       ``u_query_sram``,
+                                                       ``u_weight_sram`` inside
+``gen_projection[c].u_projection`` ``pqs_projection``  c = 0 to 5
+``u_visibility``                   ``pqs_visibility``  holds the projected-query
+                                                       buffer
+``u_pager``                        ``pqs_pager``       holds the slot table
+``u_refill``                       ``pqs_refill``
+``u_sampler``                      ``pqs_sampler``
+``gen_bank[b].u_bank``             ``pqs_slab_bank``   b = 0 to 7, ``u_sram``
+                                                       inside
+``u_crossbar``                     ``pqs_crossbar``
+``gen_lane[l].u_lane``             ``pqs_lane``        l = 0 to LANES-1
+``u_result``                       ``pqs_result``
+``u_through_bus``                  ``pqs_through_bus``
+``u_ahb_slave``                    ``pqs_ahb_slave``   hclk
+``u_config``                       ``pqs_config``
+================================== =================== =========================
 
 Wrappers: ``pqs_sram_256x64`` and ``pqs_sram_256x32`` (instance ``u_macro``
 of ``fakeram_256x64`` and ``fakeram7_256x32``, ports ``clk``,
@@ -180,22 +180,22 @@ the projected-query buffer, eight entries with a write pointer and
 camera 0's ``done``, and its ``buffer_valid`` bit is set from the cycle after
 that. An entry is freed by ``query_release``.
 
-=================== ===== ===== ==============================================
-Port                Dir   Width Meaning
-=================== ===== ===== ==============================================
-``test_enable``     in    1     clock gates of the buffer entries
-``volume_size``     in    18    ``VOLUME`` fields, z y x, 6 bits each
-``point_*``         in/out      to the queue
-``projection_*``    in/out      start, done, view_ok, u0, v0, d0 of the six
-``buffer_valid``    out   8     entry holds a query
-``buffer_head``     out   3     oldest entry
-``pager_select``    in    3     read port A
-``pager_entry``     out   E     combinational from ``buffer_*`` registers
-``sampler_select``  in    3     read port B
-``sampler_entry``   out   E
-``query_release``   in    1     frees ``buffer_head``
-``idle``            out   1     buffer empty, nothing in projection
-=================== ===== ===== ==============================================
+=================== ====== ===== ==============================================
+Port                Dir    Width Meaning
+=================== ====== ===== ==============================================
+``test_enable``     in     1     clock gates of the buffer entries
+``volume_size``     in     18    ``VOLUME`` fields, z y x, 6 bits each
+``point_*``         in/out       to the queue
+``projection_*``    in/out       start, done, view_ok, u0, v0, d0 of the six
+``buffer_valid``    out    8     entry holds a query
+``buffer_head``     out    3     oldest entry
+``pager_select``    in     3     read port A
+``pager_entry``     out    E     combinational from ``buffer_*`` registers
+``sampler_select``  in     3     read port B
+``sampler_entry``   out    E
+``query_release``   in     1     frees ``buffer_head``
+``idle``            out    1     buffer empty, nothing in projection
+=================== ====== ===== ==============================================
 
 An entry (``E`` = 297 bits, of which 295 are used) is, from bit 0: ``index[15:0]``,
 ``view_mask[5:0]``, ``view_count[2:0]``, then for camera c = 0 to 5 the
@@ -211,26 +211,26 @@ crossbar and the lanes, and opens results. Between these three units the
 signals are theirs to choose; the table lists the ones the rest of the block
 sees.
 
-======================== ===== ======== =====================================
-Port                     Dir   Width    Meaning
-======================== ===== ======== =====================================
-pager ``slab_request_*`` out            valid, page to the port
-pager ``slab_request_ready`` in  1
-pager ``invalidate``     in    1        one-cycle command from the config
-pager ``resident_count`` out   4        for ``STATUS``
-refill ``slab_refill_*`` in/out         to the port
-refill ``write_enable``  out   8        per bank
-refill ``write_address`` out   8 x 8
-refill ``write_data``    out   64       one word, the same to every bank
-refill ``write_taken``   in    8        per bank, from the bank
-sampler ``read_enable``  out   8        per bank, cycle T
-sampler ``read_address`` out   8 x 8
-sampler ``crossbar_*``   out            cycle T+1, below
-sampler ``lane_*``       out            below
-sampler ``result_open*`` out            below
-sampler ``result_done``  in    1        below
-``idle`` (each)          out   1
-======================== ===== ======== =====================================
+============================ ====== ======== =====================================
+Port                         Dir    Width    Meaning
+============================ ====== ======== =====================================
+pager ``slab_request_*``     out             valid, page to the port
+pager ``slab_request_ready`` in     1
+pager ``invalidate``         in     1        one-cycle command from the config
+pager ``resident_count``     out    4        for ``STATUS``
+refill ``slab_refill_*``     in/out          to the port
+refill ``write_enable``      out    8        per bank
+refill ``write_address``     out    8 x 8
+refill ``write_data``        out    64       one word, the same to every bank
+refill ``write_taken``       in     8        per bank, from the bank
+sampler ``read_enable``      out    8        per bank, cycle T
+sampler ``read_address``     out    8 x 8
+sampler ``crossbar_*``       out             cycle T+1, below
+sampler ``lane_*``           out             below
+sampler ``result_open*``     out             below
+sampler ``result_done``      in     1        below
+``idle`` (each)              out    1
+============================ ====== ======== =====================================
 
 Banks, crossbar and lanes
 -------------------------

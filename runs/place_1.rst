@@ -76,16 +76,16 @@ capture      0          0          -5.6
 In func mode 174 endpoints fail setup. By the units at the two ends of the
 worst path (from a session on ``detail_place.odb`` with the func SDC):
 
-====== ======================================== =========
-Count  Path                                     Worst ps
-====== ======================================== =========
-108    projection to projection                 -63.8
-32     pager to ``slab_request_page``           -274.7
-18     sampler to sampler                       -40.7
+====== ========================================== =========
+Count  Path                                       Worst ps
+====== ========================================== =========
+108    projection to projection                   -63.8
+32     pager to ``slab_request_page``             -274.7
+18     sampler to sampler                         -40.7
 8      projection to visibility
-7      ``slab_refill_valid`` to refill          -55.9
+7      ``slab_refill_valid`` to refill            -55.9
 1      clk reset synchronizer to ``result_valid``
-====== ======================================== =========
+====== ========================================== =========
 
 The worst path leaves ``u_pager.request_read_q`` and takes 692 ps through
 the request queue's read multiplexer to the output, which has 417 ps after

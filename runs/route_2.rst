@@ -26,25 +26,25 @@ Each change answers one miss of ``route-1`` (runs/route_1.rst):
 Result
 ------
 
-========================== ================== ==================
-Figure                     route-1            route-2
-========================== ================== ==================
-setup WNS at SS (ps)       -137.3             -81.3
-setup TNS at SS (ns)       -8.70              -3.05
-failing setup endpoints    178                197
+========================== ======================= ==================
+Figure                     route-1                 route-2
+========================== ======================= ==================
+setup WNS at SS (ps)       -137.3                  -81.3
+setup TNS at SS (ns)       -8.70                   -3.05
+failing setup endpoints    178                     197
 worst hold SS / TT / FF    -93.9 / -69.4 / -57.0   pass / -20.6 / -31.1
-hold buffers (CTS, GRT)    4,136, 91          10,955, 11
-electrical slew, SS        487 pins, 0.81 ns  113 pins, 0.49 ns
-port buffers               180 ports missing  pass
-IR drop VDD / VSS          3.13% / 4.72%      2.42% / 2.75%
-DRC                        89 markers         pass
-router markers             4                  0
-cells after routing        97,067             99,281
-SLVT share                 4.62%              4.50%
-clk skew SS / FF (ps)      188.8 / 134.1      187.2 / 128.0
-detailed route             33 min             25 min
-global route and repair    33 min             58 min
-========================== ================== ==================
+hold buffers (CTS, GRT)    4,136, 91               10,955, 11
+electrical slew, SS        487 pins, 0.81 ns       113 pins, 0.49 ns
+port buffers               180 ports missing       pass
+IR drop VDD / VSS          3.13% / 4.72%           2.42% / 2.75%
+DRC                        89 markers              pass
+router markers             4                       0
+cells after routing        97,067                  99,281
+SLVT share                 4.62%                   4.50%
+clk skew SS / FF (ps)      188.8 / 134.1           187.2 / 128.0
+detailed route             33 min                  25 min
+global route and repair    33 min                  58 min
+========================== ======================= ==================
 
 The sign-off lines::
 

@@ -44,23 +44,23 @@ none moved), SLVT 4.97% of 91,656 cells, and clock insertion (clk 354.0 to
 Before and after
 ----------------
 
-============================ ====================== ======================
-Figure                       route-2                route-3
-============================ ====================== ======================
-setup WNS at SS              -81.3 ps, 197 endpoints -38.7 ps, 33 endpoints
-setup TNS at SS              -3.05 ns               -0.30 ns
-hold, functional mode        -20.6 TT, -31.1 FF     passes at SS, TT, FF
-hold, test modes             within the hold miss   -24.1 ps (rst_n)
-port skew at SS              87.9 ps, 72 registers  82.0 ps, 515 registers
-clock-pin slew at TT         134.5 ps, 2 pins       57.9 ps, passes
-slew pins over at SS         113 (0.49 ns)          36 (0.57 ns)
-capacitance                  1 pin                  passes
-IR drop VDD / VSS            2.42% / 2.75%          1.07% / 0.97%
-cells after routing          99,281                 91,656
-hold buffers, tree stage     10,955                 6,064
-power on the workload        89.0 mW                88.1 mW
-DRC, LVS, routing            pass                   pass
-============================ ====================== ======================
+============================ ======================== ======================
+Figure                       route-2                  route-3
+============================ ======================== ======================
+setup WNS at SS              -81.3 ps, 197 endpoints  -38.7 ps, 33 endpoints
+setup TNS at SS              -3.05 ns                 -0.30 ns
+hold, functional mode        -20.6 TT, -31.1 FF       passes at SS, TT, FF
+hold, test modes             within the hold miss     -24.1 ps (rst_n)
+port skew at SS              87.9 ps, 72 registers    82.0 ps, 515 registers
+clock-pin slew at TT         134.5 ps, 2 pins         57.9 ps, passes
+slew pins over at SS         113 (0.49 ns)            36 (0.57 ns)
+capacitance                  1 pin                    passes
+IR drop VDD / VSS            2.42% / 2.75%            1.07% / 0.97%
+cells after routing          99,281                   91,656
+hold buffers, tree stage     10,955                   6,064
+power on the workload        89.0 mW                  88.1 mW
+DRC, LVS, routing            pass                     pass
+============================ ======================== ======================
 
 Causes of what is left
 ----------------------

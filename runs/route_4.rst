@@ -1,5 +1,5 @@
 Run route-4, stopped after global route, and global-route trial grt-td
-=====================================================================
+======================================================================
 
 Run ``route-4`` was ``make signoff SIGNOFF_THREADS=10`` in a fresh clone of
 commit 00bb1ec, with build/ a new link under /var/cache, on 8 flow threads.
@@ -40,7 +40,7 @@ setup TNS at SS                   -8.47 ns          -0.58 ns
 hold at SS                        -8.2 ps           25.2 ps
 hold at FF                        -44.1 ps          6.0 ps
 clk at registers, SS              374.5 to 536.6    371.9 to 506.8
-slew pins over at SS             17                13
+slew pins over at SS              17                13
 ================================= ================= =================
 
 The repair with margins ended at -14.8 ps before the incremental
