@@ -21,6 +21,53 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# Detailed route in a session of its own
+# An ECO's detailed route can stop with DRT-1231 (a pin without an access
+# point) on a net that the repair did not touch. route-9 restarted the route
+# in the same session after each stop: the first restart stopped on another
+# SI pin and the third attempt kept 291 markers through 64 iterations. So
+# each attempt starts in a child session from the placed database that the
+# parent saved, with ECO_ROUTE set to {attempt strip}: strip is a file of net
+# names whose wires go as well, or the word all, which takes every signal
+# wire and keeps the global-route guides. The child writes the routed
+# database and its marker report and exits.
+if {[info exists ::env(ECO_ROUTE)]} {
+  lassign $::env(ECO_ROUTE) attempt strip
+  load_stage eco_placed
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set block [ord::get_db_block]
+  set stripped 0
+  if {$strip eq "all"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+    }
+  } else {
+    set handle [open $strip]
+    foreach name [split [read $handle] \n] {
+      if {$name eq ""} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco route: no net $name" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+      }
+    }
+    close $handle
+  }
+  puts "eco route: attempt $attempt, $stripped more wires stripped"
+  detailed_route -output_drc $flow_dir/reports/eco_drc_$attempt.rpt -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} { error "eco route: the design has unrouted nets" }
+  write_db $flow_dir/eco_routed.partial.odb
+  file rename -force $flow_dir/eco_routed.partial.odb $flow_dir/eco_routed.odb
+  exit
+}
+
 proc read_extracted {stage} {
   global flow_dir eco_script
   set spef $flow_dir/eco_$stage.spef
@@ -333,10 +380,14 @@ dict for {name pins} $nets_after {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
-# Detailed route
-# The router can stop with DRT-1231 on a pin that it finds no access point
-# for, on a net that the repair did not touch. That net loses its wire too,
-# and the route runs again.
+# Detailed route, in child sessions from the placed database
+# DRT-1231 names the pin, and its net is stripped in the next attempt
+# together with those of the attempts before. On route-9's repair the first
+# attempt stopped on gen_projection[3]'s sum_q[12]/SI; a fresh session with
+# that net and the next one (u_config camera 5's value_q[0]/SI) stripped
+# routed with no marker in 818 s (trial eco-x). A third stop, or markers
+# left, strip every signal wire, which routes from the guides as the route
+# stage does.
 proc access_failures {log} {
   set block [ord::get_db_block]
   set nets {}
@@ -357,31 +408,60 @@ proc access_failures {log} {
   return [dict keys $nets]
 }
 
-set route_log $flow_dir/logs/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set status [catch {
-    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$status} break
-  set nets [access_failures $route_log]
-  if {$attempt >= 3 || ![llength $nets]} { error "eco: detailed route failed: $message" }
-  puts "eco: DRT-1231 on [llength $nets] nets, their wires go and the route runs again"
-  foreach name $nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+# The router writes the report even when it is empty; a missing one is a
+# failed route, never a clean one.
+proc marker_count {report} {
+  if {![file exists $report]} { error "eco: no marker report $report" }
+  set handle [open $report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $markers
 }
 
-# Routing and placement checks
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
-set markers 0
-if {[file exists $flow_dir/reports/eco_drc.rpt]} {
-  set report [open $flow_dir/reports/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
+write_db $flow_dir/eco_placed.odb
+set strip_file $flow_dir/eco_strip.txt
+set strip {}
+set route_lines {}
+file delete $flow_dir/eco_routed.odb
+for {set attempt 1} {1} {incr attempt} {
+  if {$strip eq "all"} {
+    set strip_arg all
+    set what "every signal wire stripped"
+  } else {
+    set handle [open $strip_file w]
+    puts -nonewline $handle [join $strip \n]
+    close $handle
+    set strip_arg $strip_file
+    set what "[llength $strip] more nets stripped"
+  }
+  set route_log $flow_dir/logs/eco_route_$attempt.log
+  set start [clock seconds]
+  set status [catch {exec env ECO_ROUTE=[list $attempt $strip_arg] openroad -exit -no_init \
+    -threads [ord::thread_count] $eco_script > $route_log 2>@1}]
+  set seconds [expr {[clock seconds] - $start}]
+  if {!$status && [file exists $flow_dir/eco_routed.odb]} {
+    set markers [marker_count $flow_dir/reports/eco_drc_$attempt.rpt]
+    lappend route_lines "attempt $attempt, $what: routed in $seconds s with $markers markers"
+    puts "eco: detailed route [lindex $route_lines end]"
+    if {$markers == 0 || $strip eq "all"} break
+    file delete $flow_dir/eco_routed.odb
+    set strip all
+    continue
+  }
+  set nets [access_failures $route_log]
+  lappend route_lines "attempt $attempt, $what: stopped after $seconds s, DRT-1231 on [llength $nets] nets ([join $nets " "])"
+  puts "eco: detailed route [lindex $route_lines end]"
+  if {$strip eq "all" || ![llength $nets]} { error "eco: detailed route failed (log $route_log)" }
+  if {$attempt < 3} {
+    lappend strip {*}$nets
+  } else {
+    set strip all
+  }
 }
+file delete $flow_dir/eco_placed.odb $strip_file
+file copy -force $flow_dir/reports/eco_drc_$attempt.rpt $flow_dir/reports/eco_drc.rpt
+
+# Routing and placement checks
 if {$markers > 0} { error "eco: $markers router markers left" }
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -390,9 +470,7 @@ foreach inst [$block getInsts] {
 if {$unplaced > 0} { error "eco: $unplaced cells unplaced" }
 
 # Timing after, on the extraction of the routed result
-write_db $flow_dir/eco_routed.odb
 read_extracted eco_routed
-file delete $flow_dir/eco_routed.odb
 report_corners eco
 set after [worst_slacks]
 
@@ -402,6 +480,7 @@ report_to eco.txt {
   puts "cells removed: $removed"
   puts "nets routed again: $changed"
   puts "router markers: $markers"
+  foreach line $route_lines { puts "detailed route $line" }
   puts "register clock pins over 72 ps at SS, moved where a leaf of the same gate lies within 20 um and 50 ps: [llength $clock_lines]"
   foreach line $clock_lines { puts "  $line" }
   puts "buffers for slew at the far end of long wires: [llength $slew_lines]"
@@ -413,4 +492,6 @@ report_to eco.txt {
   report_design_area
 }
 
-save_stage eco
+# The stage's database is the routed one from the child session; this
+# session holds the same cells and nets without the new wires.
+file rename -force $flow_dir/eco_routed.odb $flow_dir/eco.odb
