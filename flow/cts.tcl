@@ -15,8 +15,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Far register groups
 # A gate whose registers sit in groups far apart gets a copy for each far
-# group (clock_groups.tcl), before the gates move to their registers.
-set split_lines [::clock_groups::split_far_groups 15.0 45.0 3 _far]
+# group (clock_groups.tcl), before the gates move to their registers. A
+# single register counts as a group: in route-9 the pager's
+# walk_cameras_q[221] stood 119 um from the other 159 registers of its gate
+# and projection 4's u0[14] 105 um from its 14, the tree hung each on a leaf
+# buffer 86 and 76 um away, and their clock pins read 248 and 160 ps at SS,
+# with no leaf of the same gate within the ECO's 20 um.
+set split_lines [::clock_groups::split_far_groups 15.0 45.0 1 _far]
 foreach line $split_lines { puts "cts: $line" }
 
 # Clock gates at their registers

@@ -16,12 +16,12 @@ if {$antenna_violations > 0} { error "route: $antenna_violations antenna violati
 if {![design_is_routed]} { error "route: the design has unrouted nets" }
 
 # Router markers left after the last iteration
-set markers 0
-if {[file exists $flow_dir/reports/route_drc.rpt]} {
-  set report [open $flow_dir/reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
+# The router writes the report even when it is empty, so a missing one
+# stops the stage.
+if {![file exists $flow_dir/reports/route_drc.rpt]} { error "route: no marker report" }
+set report [open $flow_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
 report_to route.txt {
   puts "router markers: $markers"
   puts "antenna violations: $antenna_violations"
