@@ -227,7 +227,9 @@ release run ``route-8``, with the commit or run that closed it.
        tree stage, where the ungated registers' median is 383.0 ps, and at
        420.2 to 495.4 ps on the final database, against a mean of 376.3 ps. The
        specification's Clock tree section still says that the SRAMs are clocked
-       early.
+       early. In 1.1's ``route-10`` they arrive at 399.6 to 453.8 ps at SS on
+       the final database, against a register mean of 398.4 ps
+       (runs/route_10.rst).
      - The (SRAM) line of ``reports/cts.txt`` and the SRAM line of ``make
        check-clocks``; bank read setup and SRAM input hold at sign-off, where
        ``route-8``'s thinnest hold (+0.47 ps at FF) is into bank 3's address
@@ -273,7 +275,9 @@ release run ``route-8``, with the commit or run that closed it.
        ``route-8`` hold at FF ended at 14.9 ps at the tree stage and 15.0 ps at
        global route, and read -0.4 ps on the extraction at the ECO's start, so
        the routed clock took a little more than the margin. The ECO's hold
-       repair brought it to +0.5 ps (sign-off +0.47 ps).
+       repair brought it to +0.5 ps (sign-off +0.47 ps). In 1.1's ``route-10``
+       FF hold read +11.0 ps at the tree stage, +4.7 ps at global route and
+       -0.5 ps at the ECO's start, and +10.3 ps at sign-off.
      - Leaf groups and hold in each stage's report; hold at FF after global
        route, at the ECO's start and after the ECO (``route-8``: 15.0, -0.4 and
        +0.5 ps).
@@ -609,8 +613,10 @@ each case's state after the release run ``route-8``.
        (commit 9a73cae) swaps threshold voltages, which move no wire, for what
        setup the ECO leaves. ``route-8``'s ECO delayed two projection gates by
        one cell each, estimated +30.1 ps and measured +6.1 ps, and ``eco_vt``
-       found no miss. The gap between the ECO's estimate and its measurement
-       stays.
+       found no miss. In 1.1's ``route-10`` the ECO estimated +30.1 ps and
+       measured -6.3 ps, and two swaps of ``eco_vt`` gave +5.5 ps
+       (runs/route_10.rst). The gap between the ECO's estimate and its
+       measurement stays.
      - The ``eco:`` lines of the ECO log; setup and clock-pin slew at TT at
        sign-off, ``route-5`` to ``route-8``.
    * - T25

@@ -21,9 +21,12 @@ runs/route_7.rst that of the runs that led to its flow.
 
 Release 1.1 gives each projection unit one multiplier (74,254 cells after
 synthesis, runs/synth_1_1.rst) and a smaller outline, die 207.90 x 166.32
-um with 16 um bank channels. Its RTL is frozen, and its first full pass is
-``route-9`` (runs/route_9.rst). The figures in this report stay those of
-the released 1.0 until 1.1 is signed off.
+um with 16 um bank channels. Its RTL is frozen. Its first full pass is
+``route-9`` (runs/route_9.rst), whose ECO stopped in detailed routing, and
+its second, ``route-10`` (runs/route_10.rst), runs the whole flow and
+passes every timing, clock and electrical item of sign-off (setup +5.5 ps
+at SS, hold +10.3 ps at FF, port skew 40.9 ps). The figures in this report
+stay those of the released 1.0 until 1.1's release run.
 
 Synthesis and size
 ------------------
@@ -226,6 +229,17 @@ hold met, and clk spread from 356.4 to 446.9 ps at SS against route-6's
 370.9 to 502.2 ps. Equivalence with the copies passed in sign-off's equiv
 check on that trial's tree database.
 
+Since commit 339a75f a single register counts as a group too. In 1.1's
+``route-9`` the pager's ``walk_cameras_q[221]`` stood 119 um from the rest
+of its gate's registers and projection 4's ``u0[14]`` 105 um, and their
+clock pins read 248.1 and 160.2 ps at SS with no leaf of their gate within
+the ECO's reach. ``route-10`` copied four more gates for such registers,
+and its ECO found no register clock pin over 72 ps at SS. The late-gate
+moves of that pass made 51 of 75 gates later, since the tap is chosen by
+the delay of the buffers it skips and not the wire to it; a check that
+puts such a gate back (trial ``cts-x``) is described in runs/route_10.rst
+and is not in the flow of the 1.1 release.
+
 A repair that sizes a FIRM slice register up into the FIRM register beside
 it leaves an overlap that legalization cannot remove (DPL-0033 in trial
 split). Before every legalization in the tree, global-route and ECO stages,
@@ -323,6 +337,18 @@ extraction before its repair and afterwards buffers each of those nets with
 a BUFx12f halfway between its driver and those pins. On route-6's routing
 (trial ``ecoslew``) no pin was left over the slew, capacitance or fanout
 limits, and setup ended at -5.4 ps.
+
+In 1.1's first pass, ``route-9``, the detailed route of the ECO stopped on
+DRT-1231 (a pin without an access point) on the SI pin of a register that
+the repair had not touched, twice, and the third attempt in the same
+session kept 291 markers. A fresh session on the same placed state with the
+two named nets stripped routed with no marker (trial ``eco-x``). Since
+commit ef8e07e the stage writes its placed database and routes it in child
+sessions: each attempt strips the nets that the earlier ones named in
+DRT-1231, and a third stop, or markers left, strips every signal wire and
+routes from the guides. The stage's database is the child's routed one. In
+``route-10`` the first attempt stopped on one SI pin after 819 s and the
+second routed with no marker in 728 s (runs/route_10.rst).
 
 Threshold-voltage ECO
 ---------------------

@@ -761,8 +761,16 @@ the mean of all registers gets BUFx2 cells ahead of its clock pin, in
 rounds, until its group is within 8 ps of the mean (at most four a gate);
 this runs before the timing and hold repairs, so that both see the later
 launch. A gate that arrives late cannot be helped this way: its subtree has
-to be built shorter. The ECO stage repeats the check on the extracted
-routing with 25 ps and 15 ps (runs/cts_trials.rst). Obstruction awareness is off, because with it the
+to be built shorter, or its clock pin moved up the tree past the builder's
+padding, which the tree stage does for a gate more than 20 ps late, from a
+tap within 40 um. The ECO stage repeats the early check on the extracted
+routing with 25 ps and 15 ps (runs/cts_trials.rst).
+
+A gate whose registers stand in groups far apart (15 um linkage) gets a
+copy on the same clock, enable and scan-enable nets for each group more
+than 45 um from its largest group, a single register included, so that
+each copy roots a subtree beside its registers (runs/route_7.rst,
+runs/route_10.rst). Obstruction awareness is off, because with it the
 branch for the refill registers, along the south edge of the bank block, was
 built round the banks from 63 um away and came 53 ps late
 (runs/cts_trials.rst).

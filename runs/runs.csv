@@ -53,3 +53,6 @@ route-9a,d04dda0,global route with 14 um bank channels (6 overflows after 50 ext
 route-9,09876f0,first 1.1 pass: global route (no overflow) and detailed route (0 markers); ECO stopped with 291 router markers,2,,-0.1,-0.1,-9.3,0,0,,runs/route_9.rst
 eco-pad,09876f0 + padding trial,ECO with a site of padding on moving cells (the same DRT-1231; stopped),2,,,,,,,,runs/route_9.rst
 route-9n,09876f0,route-9's routed database finished without the ECO: GDS and whole sign-off (SIGNOFF FAIL 24 passed),2,85905,-25.2,-650.3,-2.7,0,0,12468,runs/route_9.rst
+eco-x,09876f0 + trial script,ECO detailed route of route-9's repair in a fresh session with the two DRT-1231 nets stripped (0 markers in 818 s),2,,,,,,0,,runs/route_10.rst
+route-10,339a75f,second 1.1 pass through the ECO to GDS and whole sign-off (SIGNOFF FAIL 24 passed: slack clocks and electrical fail only on pending rows that no longer stand; record open),2,86006,5.5,0.0,10.3,0,0,12491,runs/route_10.rst
+cts-x,339a75f + late-gate move check,tree stage and global route on route-10's placement with late-gate moves checked and put back (global route setup -2.7 ps; hold +15.0 ps at FF),2,,-2.7,-3.9,15.0,0,,,runs/route_10.rst
