@@ -199,7 +199,7 @@ global route               setup -48.3 ps, hold     setup -2.7 ps, hold
                            +18.6/+4.7 ps SS/FF      +16.0/+15.0 ps SS/FF
 ========================== ======================== ========================
 
-The check was committed (3cdcf27) and taken out again (b0cedaa) once
+The check was committed (3cdcf27) and taken out again (ad9f805) once
 route-10 had passed every timing item without it, so that the 1.1 release
 run repeats route-10's flow. It is the first change to take after the
 release.
