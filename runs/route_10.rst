@@ -171,8 +171,20 @@ The worst FF hold path ends at the SI pin of visibility entry 6's
 ``out_valid`` register (40.9 ps early at SS against a limit of 44.5 ps).
 
 After the pending rows were taken out, ``signoff run signoff/pqs.toml
---only slack,electrical,clocks,record`` on the same build gave the result
-recorded in the section below.
+--only slack,electrical,clocks,record -j 6`` on the same build, with the
+new pending file, gave::
+
+  PASS  electrical   19 of 19 items passed, 399 s
+  PASS  slack        54 of 54 items passed, 399 s
+  PASS  clocks       24 of 24 items passed, 1892 s
+  FAIL  record       4 of 5 items passed, 0 s
+          fail pending/*: nothing fails under the pending row pqs:record: remove the row
+
+With ``--only``, ``record`` compares only the figures that the chosen
+checks measure (period, setup and hold slack), which are within 2% of
+route-8's, so its row reads as unneeded there. In the whole run it is the
+area, cell, wire and endpoint figures that stand outside, and the row stays
+until a 1.1 release run records its own figures.
 
 The layout picture of route-10 (``flow/picture.tcl`` with
 ``PICTURE_KIND=routing`` on its final database) is
