@@ -40,8 +40,9 @@ those two nets as well, and ran the detailed route on 7 threads::
   trial: detailed route took 818 s
   trial: 0 markers
 
-So the restart in the same session was the fault, as the sign-off help's
-closing notes on ECOs also describe. A second trial that took every signal
+route-9's third attempt had the same two nets stripped and kept 291
+markers, so the markers came from restarting the route in the session in
+which it had stopped, not from those pins. A second trial that took every signal
 wire and kept the guides was stopped after its first iteration (25,190
 violations), since it was not needed.
 
@@ -55,8 +56,8 @@ route-10, stage by stage
 ------------------------
 
 Slack is at SS for setup and at FF for hold, on each stage's own estimate.
-Times are wall-clock; global and detailed routing shared the machine with
-trial ``cts-x`` (below) on 6 to 7 more threads.
+Times are wall-clock; the end of global route, detailed route and the ECO
+shared the machine with trial ``cts-x`` (below) on 6 to 7 more threads.
 
 ==================== ===================== ===================== =====================
 Stage                route-8 (1.0)         route-9               route-10
@@ -98,7 +99,8 @@ Global route ended 48 ps short of setup, against route-9's 0.1 ps. The
 tree stage's rule that moves a late gate's clock pin up the tree made 51
 of its 75 moves later rather than earlier (camera 1's coefficient gates
 from 392 to 412 ps at SS), where route-9 had 14 of 47; the four new copies
-changed the tree enough to change which gates it moved. Trial ``cts-x``
+are the only change to the stage's input, so they changed which gates it
+moved. Trial ``cts-x``
 below looks at that rule.
 
 The ECO's detailed route stopped once on DRT-1231 again, on another SI pin,
@@ -136,8 +138,8 @@ run (together with the ECO's row). ``record`` is open under its pending
 row: runs/signoff.csv still holds route-8's figures, and cells, die, core
 and cell area, wire length and timed endpoints differ from them by more
 than 2% by design. ``lock`` is not applicable only because the clone lay
-outside the project's usual place; the same files pass ``signoff lock`` in
-CI. Our own checks passed on the final database: four-state, scan shift
+outside the project's usual place; the project's own checkout of the same
+files passes ``signoff run signoff/pqs.toml --only lock``. Our own checks passed on the final database: four-state, scan shift
 (27 chains, 12,213 flops), ``check_slice`` (2,626 registers, none moved),
 ``check_cells`` (SLVT 5.21% of 86,006 cells) and ``check_clocks`` (clk
 insertion 339.6 to 507.7 ps at SS, skew 168.0 ps).
