@@ -188,6 +188,18 @@ route-8's, so its row reads as unneeded there. In the whole run it is the
 area, cell, wire and endpoint figures that stand outside, and the row stays
 until a 1.1 release run records its own figures.
 
+In the same clone, ``make views check-views`` then wrote the hand-off views
+of route-10's final database and read them with two instances of the
+block::
+
+  PASS views: 1716 ports of pqs.v in pqs.lef, pqs_ss.lib and pqs_ff.lib, two instances linked
+  through-bus hop at slow: setup slack 412.9 ps, hold slack 241.0 ps
+  through-bus hop at fast: setup slack 673.1 ps, hold slack 115.3 ps
+
+(route-8: 457.7 and 226.6 ps at the slow corner). These views are a trial of
+the views flow on 1.1; the integration notes stay 1.0's until the release
+run.
+
 The layout picture of route-10 (``flow/picture.tcl`` with
 ``PICTURE_KIND=routing`` on its final database) is
 doc/images/routed_1_1.png.
