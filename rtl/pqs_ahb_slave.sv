@@ -6,6 +6,13 @@
 // keeps ahb_hreadyout low until the clk side acknowledges. A request is only
 // raised once the acknowledge of the one before has been seen low, so a late
 // acknowledge is never taken for a new access.
+//
+// The slave acts on bus signals only once its reset synchronizer has shown
+// that hresetn was high at the edge that sampled them. Address and control
+// are sampled at the address phase, where AHB-Lite has the bus idle in
+// reset. Write data is sampled at the first data-phase edge, which a master
+// in reset may drive freely, so a write raises its request two edges later,
+// when the synchronizer has carried hresetn of that edge.
 module pqs_ahb_slave (
   input  logic        hclk,
   input  logic        hreset_n,
@@ -33,6 +40,7 @@ module pqs_ahb_slave (
 
   typedef enum logic [2:0] {
     STATE_IDLE,
+    STATE_HOLD,
     STATE_DATA,
     STATE_WAIT,
     STATE_ERROR_FIRST,
@@ -44,6 +52,8 @@ module pqs_ahb_slave (
   logic        hresp_q;
   logic        request_q;
   logic        phase_q;
+  logic        held_q;
+  logic        phase_seen;
   logic        format_error_q;
   logic        write_q;
   logic [11:0] address_q;
@@ -77,13 +87,18 @@ module pqs_ahb_slave (
 
   // Address phase
   // phase_q has no reset: the synchronizer holds the slave in reset for two
-  // edges after hresetn rises, and a master may start a transfer in that
-  // time. phase_q follows the bus in every cycle, and the bus is idle while
-  // hresetn is asserted, so it is low in reset.
+  // edges after hresetn rises, and a master may start a transfer at the
+  // first of them. phase_q follows the bus in every cycle, and the bus is
+  // idle while hresetn is asserted, so it is low in reset. held_q keeps an
+  // address phase that the state machine's last reset edge did not see, so
+  // that such a transfer is held with ahb_hreadyout low and served once the
+  // state machine runs. Both follow the bus and need no reset.
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign phase_seen    = phase_q || held_q;
 
   always_ff @(posedge hclk) begin
     phase_q <= address_phase;
+    held_q  <= phase_q && !hreset_n;
     if (address_phase) begin
       write_q        <= ahb_hwrite;
       address_q      <= ahb_haddr;
@@ -100,6 +115,14 @@ module pqs_ahb_slave (
       request_q <= 1'b0;
     end else begin
       case (state_q)
+        // A write's data was sampled at the edge that left IDLE. This state
+        // holds the request back until that edge's hresetn has come through
+        // the synchronizer: had it been low, the state machine is in reset
+        // at the edge that would raise the request.
+        STATE_HOLD: begin
+          state_q <= STATE_DATA;
+        end
+
         STATE_DATA: begin
           if (core_reset_sync) begin
             state_q <= STATE_ERROR_FIRST;
@@ -134,12 +157,15 @@ module pqs_ahb_slave (
 
         default: begin
           hresp_q <= 1'b0;
-          if (!phase_q) begin
+          if (!phase_seen) begin
             state_q <= STATE_IDLE;
           end else if (format_error_q || core_reset_sync) begin
             state_q <= STATE_ERROR_FIRST;
             ready_q <= 1'b0;
             hresp_q <= 1'b1;
+          end else if (write_q) begin
+            state_q <= STATE_HOLD;
+            ready_q <= 1'b0;
           end else if (!acknowledge_sync) begin
             state_q   <= STATE_WAIT;
             ready_q   <= 1'b0;
@@ -155,9 +181,11 @@ module pqs_ahb_slave (
 
   // Held transfer registers
   // No reset, so that a reset on either side cannot change what a
-  // handshake in flight delivers.
+  // handshake in flight delivers. The write data is taken at the first
+  // data-phase edge only (phase_q is high there and nowhere else in the
+  // data phase), and held until the next transfer's.
   always_ff @(posedge hclk) begin
-    if (!request_q) begin
+    if (phase_q) begin
       write_data_q <= ahb_hwdata;
     end
     if (state_q == STATE_WAIT && acknowledge_sync) begin
@@ -171,9 +199,10 @@ module pqs_ahb_slave (
   assign config_write_data = write_data_q;
 
   // The first data-phase cycle is a wait state, before the state machine
-  // has seen the registered address phase.
+  // has seen the registered address phase, and so is a cycle with an
+  // address phase held from the state machine's reset.
   assign ahb_hrdata    = read_data_q;
-  assign ahb_hreadyout = ready_q && !phase_q;
+  assign ahb_hreadyout = ready_q && !phase_seen;
   assign ahb_hresp     = hresp_q;
 
 endmodule
