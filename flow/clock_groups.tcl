@@ -160,8 +160,16 @@ namespace eval clock_groups {
   # pads the tree ahead of a small gated tree to match the insertion it
   # expects of the large ones, and it over-padded the far copies above: in
   # a trial on route-6's placement five delay buffers ahead of the visibility
-  # entries' far copies put them 47 ps after the mean. Buffers left driving
-  # nothing go. Returns one line a gate moved.
+  # entries' far copies put them 47 ps after the mean. The choice counts the
+  # buffers' delay only, not the wire from the new tap to the gate, and it
+  # made 14 of route-9's 47 moved gates later and 51 of route-10's 75
+  # (camera 1's coefficient gates from 392 to 412 ps). So with $refresh
+  # given, the design is timed again after the moves, and a gate that did
+  # not come at least 2 ps nearer the mean goes back to its old net (trial
+  # cts-x on route-10's placement: 24 moves kept, none later, 51 put back;
+  # registers 320.1 to 407.1 ps at SS against route-10's 320.1 to 458.7).
+  # Buffers left driving nothing go. Returns one line a gate moved or put
+  # back.
   proc advance_late_gates {threshold reach {refresh ""}} {
     variable gate_cache
     set block [ord::get_db_block]
@@ -199,16 +207,37 @@ namespace eval clock_groups {
       }
       if {$best ne ""} { dict set moves $gate $best }
     }
+    set old_nets {}
     dict for {gate move} $moves {
       lassign $move net hops
       set clock_pin [[$block findInst $gate] findITerm CLK]
-      set old [$clock_pin getNet]
+      dict set old_nets $gate [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
-      remove_idle_buffers $old
+    }
+    set lines {}
+    if {$refresh ne ""} {
+      uplevel #0 $refresh
+      set back {}
+      dict for {gate move} $moves {
+        set before [expr {abs([dict get $means $gate] - $clock_mean)}]
+        set after [expr {abs([pins_mean [dict get $pins $gate]] - $clock_mean)}]
+        if {$after > $before - 2.0} { dict set back $gate [pins_mean [dict get $pins $gate]] }
+      }
+      dict for {gate at} $back {
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect [dict get $old_nets $gate]
+        lappend lines [format "%s put back: %d buffers up the tree gave %.1f ps against %.1f ps at SS (mean %.1f ps)" \
+          $gate [lindex [dict get $moves $gate] 1] $at [dict get $means $gate] $clock_mean]
+        dict unset moves $gate
+      }
+      if {[dict size $back]} { uplevel #0 $refresh }
+    }
+    dict for {gate move} $moves {
+      remove_idle_buffers [dict get $old_nets $gate]
     }
     if {$refresh ne ""} { uplevel #0 $refresh }
-    set lines {}
     dict for {gate move} $moves {
       lassign $move net hops
       lappend lines [format "%s from %.1f to %.1f ps at SS, %d buffers up the tree (mean %.1f ps)" \
