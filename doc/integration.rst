@@ -110,9 +110,10 @@ The insertion figures are the clock-tree arcs of the Liberty models of
 ``route-8``. clk and hclk are asynchronous in every mode, and the block has
 no clock mux and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
 Configuration accesses cross to clk by a four-phase handshake through
-two-flop synchronizers inside the block, so the top needs no relation
-between the two clocks. In the test modes both clocks run at 100 MHz
-(10 ns), still unrelated.
+two-flop synchronizers inside the block. In func the clk period must be
+less than half the hclk period. hclk may stop while no AHB access is in
+progress. In the test modes both clocks run at 100 MHz (10 ns), still
+unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. In ``route-8`` sign-off put that mean

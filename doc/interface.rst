@@ -2,7 +2,7 @@ marmande-pqs interface specification
 ====================================
 
 This is what the block shows at its ports and registers. The arithmetic and
-the paging rules behind it are in the specification (doc/plan.rst). Every
+the paging rules behind it are in the specification. Every
 port is synchronous to clk except the AHB-Lite port (hclk), the resets and
 the scan ports.
 
@@ -136,7 +136,8 @@ the request waits. At most eight requests are outstanding (one per slot).
 For every request the slab source must return the page's 64 beats, in beat
 order (below), pages in request order, with any gaps and for any time.
 ``slab_refill_ready`` may fall at any time, because refill writes wait for
-bank cycles that the sampler leaves free. A beat that arrives with no request
+bank cycles that the sampler leaves free. ``slab_refill_valid`` may fall
+before its beat is taken, and beats still come in order. A beat that arrives with no request
 outstanding is an error of the source and its effect is not defined.
 
 Beat ``i`` of a page (0 to 63) holds the page's voxel ``(X, Y, Z)`` with
@@ -174,17 +175,24 @@ An access gets an ERROR response and has no effect when:
   the access is a write;
 - it writes ``VOLUME`` or a coefficient, or writes ``CTRL`` with
   ``invalidate`` set, while ``CTRL.enable`` is set or ``STATUS.idle`` is
-  clear;
+  clear, or writes ``CTRL`` with ``invalidate`` and ``enable`` both set;
 - clk is in reset when it starts (seen through a synchronizer, so a reset
   that begins during the access may give either response, and then whether
   a write took effect is not defined).
 
 ``hresetn`` reaches the slave through a two-flop synchronizer. From the
 fourth hclk edge after ``hresetn`` falls to the second edge after it rises,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. The slave registers the
-address phase of a transfer even while it is still held in reset, so a
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, except in the data phase of
+a transfer taken at the first edge after the release. The slave registers
+the address phase of a transfer even while it is still held in reset, so a
 transfer whose address phase falls in the first cycles after ``hresetn``
 rises is held with ``ahb_hreadyout`` low and then served normally.
+
+The slave samples ``ahb_hwdata`` at the first edge of the data phase and
+raises the write's request two hclk edges later, once the synchronizer has
+shown that ``hresetn`` was high at that edge. A write cut by ``hresetn``
+before its first data-phase edge therefore never reaches the registers,
+whatever the master drives on ``ahb_hwdata`` while it is in reset.
 
 Registers
 ---------
@@ -252,8 +260,8 @@ so the reset is asserted and released inside the block at the second edge
 of that clock at which the port has its new level. A transfer can still
 complete at the first two clk edges at which ``rst_n`` is low, and none
 completes at the third or any later edge while the block is in reset. The
-minimum low times are in the specification (doc/plan.rst, Clocks, resets and
-modes): ``rst_n`` at least 4 clk and 3 hclk cycles, ``hresetn`` at least 4
+minimum low times are in the specification (Clocks, resets and modes):
+``rst_n`` at least 4 clk and 3 hclk cycles, ``hresetn`` at least 4
 hclk and 3 clk cycles.
 
 ========================= ===================================================
@@ -272,8 +280,8 @@ Reset                     What is seen
 both                      both of the above
 ========================= ===================================================
 
-In the first cycle after a reset ends, every port may be used: a query or a
-refill beat offered then is taken as soon as ``query_ready`` or
-``slab_refill_ready`` rises (one to three cycles after the reset has been
-released inside the block), and an AHB access gets a normal response once
-the clk side's reset is seen to have ended.
+In the first cycle after a reset ends, every port may be used. After
+``rst_n`` the registers are zero, so a query offered then is taken once
+``CTRL.enable`` has been set again, and refill beats come only for requests
+that the block makes after the reset. An AHB access gets a normal response
+once the clk side's reset is seen to have ended.

@@ -18,7 +18,8 @@ specification (doc/interface.rst).
 Data flow
 ---------
 
-Queries arrive in z order on the query port and are written into a 256-entry
+Queries arrive in z order on the query port. The order affects only page
+reuse, and results do not depend on it. They are written into a 256-entry
 circular queue held in two SRAMs, point and index in the query SRAM and the
 four weights in the weight SRAM. Each query is projected once. The six
 projection units read the point at the queue's lookahead pointer, and the
@@ -340,11 +341,15 @@ Configuration and control
 
 The AHB-Lite slave runs on hclk, and the registers (``pqs_config``) on clk.
 Each access crosses by a four-phase request and acknowledge handshake through
-two-flop synchronizers. Address, write data and direction are held in hclk
-registers while the request is up, and read data and the response in clk
-registers until the acknowledge falls. The held registers have no reset, so a
-reset on one side cannot change what the handshake delivers. The slave holds
-``ahb_hreadyout`` low until the acknowledge returns.
+two-flop synchronizers. Address and direction are held in hclk registers
+from the address phase and write data from the first data-phase edge, each
+until the next transfer's, and read data and the response in clk registers
+until the acknowledge falls. The held registers have no reset, so a reset on
+one side cannot change what the handshake delivers. The slave holds
+``ahb_hreadyout`` low until the acknowledge returns. A write raises its
+request two hclk edges after its data was sampled, so that a ``hresetn``
+that was already low at that edge has reached the slave first and the
+master's reset-time data is never written.
 
 Writes to the coefficients and the volume size are accepted only while the
 block is disabled and idle, because a change while queries are projected or
@@ -367,6 +372,8 @@ Clock Port     Period                        Domain
 clk   ``clk``  889 ps (func), 10 ns (test)   everything but the AHB slave
 hclk  ``hclk`` 2.5 ns (func), 10 ns (test)   ``pqs_ahb_slave``
 ===== ======== ============================= ============================
+
+In func the clk period must be less than half the hclk period.
 
 The modes are ``func``, ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) and
 ``capture`` (``scan_en`` = 0, ``test_mode`` = 1). clk and hclk are
@@ -418,7 +425,11 @@ both together      the longer of the two, overlapping by at least 4 clk
 Four cycles cover the two synchronizer stages, one cycle in reset for every
 synchronous flop and one cycle of margin. The other clock's cycles cover the
 far side's two-flop synchronizer of the handshake, so that a request or
-acknowledge raised before the reset is seen to fall.
+acknowledge raised before the reset is seen to fall. With the clk period
+under half the hclk period, the 4 hclk cycles of ``hresetn`` alone also
+cover the clk side's capture, decode and execution of a cut access, so its
+acknowledge has come and gone before the slave samples the acknowledge
+again.
 
 Clock gating and scan
 ---------------------

@@ -314,9 +314,10 @@ Configuration
 Signal                   From  Width Meaning
 ======================== ===== ===== =========================================
 ``config_request``       hclk  1     four-phase request
-``config_write``         hclk  1     held while the request is up
-``config_address``       hclk  12    held
-``config_write_data``    hclk  32    held
+``config_write``         hclk  1     held from the address phase to the next
+``config_address``       hclk  12    held with ``config_write``
+``config_write_data``    hclk  32    held from the first data-phase edge to
+                                     the next transfer's
 ``config_acknowledge``   clk   1     four-phase acknowledge
 ``config_read_data``     clk   32    held until the acknowledge falls
 ``config_error``         clk   1     held with the read data

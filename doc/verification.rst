@@ -131,9 +131,11 @@ results, and the slab source drops its queue of pages, because it shares
 
 On the host side, from the fourth hclk edge at which ``hresetn`` is low until
 the second edge at which it is high, ``ahb_hreadyout`` must be high and
-``ahb_hresp`` low. The first three edges allow for the synchronizer and the
-synchronous reset of the slave's flops, and from the third edge after the
-release the slave may already answer an access.
+``ahb_hresp`` low, except in the data phase of a transfer taken at the first
+edge after the release, which the slave holds with ``ahb_hreadyout`` low.
+The first three edges allow for the synchronizer and the synchronous reset
+of the slave's flops, and from the third edge after the release the slave
+may already answer an access.
 
 The bench asserts and releases every reset at a random phase, at least 60 ps
 away from a rising edge of the reset's own clock, with these minimum low
@@ -202,12 +204,18 @@ block in the middle of it:
    clk is in reset; both must get ERROR.
 #. ``hresetn`` alone at the minimum length during a ``STATUS`` read, with
    traffic running. The stream must go on undisturbed.
+#. ``hresetn`` alone at the minimum length again, after a ``STATUS`` read,
+   with a read of ``ID`` whose address phase is on the bus at the first hclk
+   edge after the release.
 #. Both together at their minimum lengths at a random point of the stream.
 #. ``rst_n`` alone at the minimum length at a random point.
 #. With the stream done and the block enabled and idle, ``test_mode`` is
    raised. ``query_ready`` must stay high, and a ``rst_n`` pulse of two edges
    must close the ports from its first edge, because in test mode the port
    drives the reset without the synchronizer.
+#. With the block disabled and idle, ``hresetn`` alone twice more, each
+   followed by a write of ``VOLUME`` whose address phase is at the first
+   hclk edge after the release. Each write must get OKAY and read back.
 
 After each core reset the stream restarts from its first query and must give
 correct results. A read of ``ID`` starts in the first hclk cycle after the
@@ -216,10 +224,14 @@ repeated, up to eight times. An OKAY must return the right value. Then
 every register must read its reset value, and the configuration is written
 again. After ``hresetn`` alone the first read of ``ID`` also starts in the
 first hclk cycle after the release, and it must get OKAY with the right
-value, because the clk side was never in reset.
+value, because the clk side was never in reset. In step 5 that read is taken
+at the first edge after the release, before the slave has left reset.
 
 Run ``crossing`` resets one side, or both, in each cycle of a configuration
-access while the block is disabled and idle. Before each access ``VOLUME``
+access while the block is disabled and idle. The bench's AHB master drives
+zero write data while ``hresetn`` is low, as a master whose write-data flops
+take ``hresetn`` may, so a write cut before its first data-phase edge must
+not commit that zero. Before each access ``VOLUME``
 and a coefficient are set to random values. The access is a read of ``ID``,
 a read of ``VOLUME`` or a write of ``VOLUME``. A core reset starts anywhere
 from 12 clk cycles before the access (the access then starts inside the
