@@ -93,7 +93,8 @@ sampler, because each SRAM has one port and the read wins. The source may
 raise and lower ``query_valid`` at will, and ``query_data`` need only be
 valid while ``query_valid`` is high.
 
-The queue takes a burst of up to 256 queries at nearly one a cycle. Over a
+The queue takes a burst of up to 256 queries at nearly one a cycle. With
+the result port stalled, the block takes 257 queries. Over a
 long stream the block takes queries at the pace at which it finishes them,
 which is the slower of the projection and the lanes. The projection takes at
 most one query every 16 cycles, whatever the query. A query seen by ``n``
@@ -163,10 +164,12 @@ AHB-Lite
 The slave takes a transfer in its address phase when ``ahb_hsel``,
 ``ahb_htrans[1]`` (NONSEQ or SEQ) and ``ahb_hready`` are high. IDLE and BUSY
 transfers get a zero-wait OKAY. Every access crosses to clk and back, so the
-data phase has wait states (``ahb_hreadyout`` low) until the clk side answers,
-typically eight to twelve hclk cycles. An ERROR response takes two cycles,
-``ahb_hresp`` high with ``ahb_hreadyout`` low and then high, as AHB-Lite
-requires. ``ahb_hrdata`` is valid in the last cycle of an OKAY read.
+data phase has wait states (``ahb_hreadyout`` low) until the clk side answers.
+At the functional clocks a read has five to seven wait states and a write
+seven or eight, because a write raises its request two hclk edges later
+(below). An ERROR response takes two cycles, ``ahb_hresp`` high with
+``ahb_hreadyout`` low and then high, as AHB-Lite requires. ``ahb_hrdata`` is
+valid in the last cycle of an OKAY read.
 
 An access gets an ERROR response and has no effect when:
 

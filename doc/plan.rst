@@ -361,7 +361,9 @@ When ``CTRL.enable`` is cleared, the query port stops accepting queries, and
 everything already accepted is projected, sampled and sent. ``STATUS.idle``
 is set when the queue and the projected-query buffer are empty, the
 projection, sampler, lanes and result buffer are empty and no slab request or
-refill is outstanding.
+refill is outstanding. It is set two clk cycles after the last result beat is
+taken, or six to nine cycles after the last refill beat if that came later,
+and it is clear from the first cycle after a query is taken.
 
 Clocks, resets and modes
 ------------------------
