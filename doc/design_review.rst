@@ -615,8 +615,11 @@ each case's state after the release run ``route-8``.
        one cell each, estimated +30.1 ps and measured +6.1 ps, and ``eco_vt``
        found no miss. In 1.1's ``route-10`` the ECO estimated +30.1 ps and
        measured -6.3 ps, and two swaps of ``eco_vt`` gave +5.5 ps
-       (runs/route_10.rst). The gap between the ECO's estimate and its
-       measurement stays.
+       (runs/route_10.rst). In ``route-11`` it estimated +21.6 ps of setup
+       and +10.1 ps of FF hold and measured -31.1 and -1.3 ps, and
+       ``eco_vt`` took them to +2.1 and +0.4 ps with 16 setup swaps and two
+       hold swaps (runs/route_11.rst). The gap between the ECO's estimate
+       and its measurement stays.
      - The ``eco:`` lines of the ECO log; setup and clock-pin slew at TT at
        sign-off, ``route-5`` to ``route-8``.
    * - T25

@@ -236,9 +236,15 @@ clock pins read 248.1 and 160.2 ps at SS with no leaf of their gate within
 the ECO's reach. ``route-10`` copied four more gates for such registers,
 and its ECO found no register clock pin over 72 ps at SS. The late-gate
 moves of that pass made 51 of 75 gates later, since the tap is chosen by
-the delay of the buffers it skips and not the wire to it; a check that
-puts such a gate back (trial ``cts-x``) is described in runs/route_10.rst
-and is not in the flow of the 1.1 release.
+the delay of the buffers it skips and not the wire to it. From acffdcc on,
+the stage times the design again after its moves and puts a gate back on
+its old net unless it came at least 2 ps nearer the mean (trial ``cts-x``,
+runs/route_10.rst). In ``route-11`` it kept 28 moves and put 38 back, and
+global route ended at -48.6 ps of setup, where trial ``route-11a`` on the
+same placement without the check made 19 of its 66 moves later and ended
+at -164.0 ps (runs/route_11.rst). Two of the gates put back, projection 1's
+sum gates, came 50 ps later after routing than the stage had estimated, and
+they hold the two port registers that fail port skew in ``route-11``.
 
 A repair that sizes a FIRM slice register up into the FIRM register beside
 it leaves an overlap that legalization cannot remove (DPL-0033 in trial
@@ -363,6 +369,15 @@ worst slack gets no worse, and hold at SS and FF stays at or above the
 lower of 5 ps and its value before; the swaps aim 1 ps over zero. Clock
 tree cells and clock gates are left alone. On trial ecoslew's result two
 swaps took setup from -5.1 to +2.4 ps with hold unchanged, in 3 minutes.
+
+From 339f640 on, the stage also repairs what hold the ECO leaves, the same
+way in the other direction (SL to L to R), on the cells of each violating
+hold path except its capture register. A swap stays only if the total
+negative hold slack goes down, the worst hold gets no worse and setup at SS
+stays at or above the lower of 1 ps and its value. In ``route-11`` the ECO
+left -1.3 ps of hold at FF on two scan paths, and two swaps of their
+launching registers from L to R took it to +0.4 ps with setup unchanged
+(runs/route_11.rst).
 
 Sign-off against the targets
 ----------------------------

@@ -12,43 +12,42 @@ These notes give what the chip integration needs to place, connect, time
 and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
-every such figure here is from ``route-8``, the release run of Release
-1.0 (runs/route_8.rst), and from the views that ``make views`` built from
-its final database, unless an earlier run is named.
+every such figure here is from ``route-11``, the run of Release 1.1
+(runs/route_11.rst), and from the views that ``make views`` built from its
+final database, unless an earlier run is named.
 
-Release 1.1, now at its RTL freeze, keeps every port and its behaviour but
-one rate: a stream of queries that no camera sees now runs at one query
-every 16 cycles (interface specification, Queries). Its macro is smaller,
-207.90 x 166.32 um, and its M9 supply pins stay on 1.0's lines from the
-origin (VSS at 6.7 um, VDD at 10.3 um, then every 10.8 um), so a top grid
-drawn for 1.0 also serves it. Its views and figures come with its release.
+Release 1.1 keeps every port of 1.0 and its behaviour but one rate: a
+stream of queries that no camera sees runs at one query every 16 cycles
+(interface specification, Queries). Its outline is smaller than 1.0's, and
+its M9 supply pins stay on 1.0's lines from the origin, so a top grid drawn
+for 1.0 also serves it.
 
 Outline and pins
 ----------------
 
-The macro is a 213.30 x 170.64 um rectangle (5:4), with its origin at the
-lower-left corner. The core inside is 207.90 x 166.32 um, with margins of
+The macro is a 207.90 x 166.32 um rectangle (5:4), with its origin at the
+lower-left corner. The core inside is 202.50 x 162.00 um, with margins of
 2.70 um at the sides and 2.16 um at top and bottom. Signal pins sit on the
 die edge, M5 pins on the north and south edges and M4 pins on the west and
-east edges. The table gives the spans in ``route-8``'s abstract, in um from
-the origin.
+east edges. The table gives the spans of the pin centres in ``route-11``'s
+abstract, in um from the origin.
 
 ===================================== ===== ===== ===================== =====
 Interface                             Edge  Layer Span                  Pins
 ===================================== ===== ===== ===================== =====
-through bus in (``through_in_*``)     west  M4    y 83.5 to 157.2       513
-through bus out (``through_out_*``)   east  M4    y 83.5 to 157.2       513
-slab refill (``slab_refill_*``)       north M5    x 95.5 to 123.5       258
-slab requests (``slab_request_*``)    north M5    x 120.2 to 123.4      34
-queries (``query_*``)                 south M5    x 54.6 to 63.9        98
-results (``result_*``)                south M5    x 96.9 to 110.9       147
-AHB-Lite (``ahb_*``)                  south M5    x 140.8 to 152.8      93
-scan (``scan_*``, ``test_mode``)      south M5    x 141.1 to 155.4      56
-clocks and resets                     south M5    x 141.5 to 148.1      4
+through bus in (``through_in_*``)     west  M4    y 79.2 to 152.9       513
+through bus out (``through_out_*``)   east  M4    y 79.2 to 152.9       513
+slab refill (``slab_refill_*``)       north M5    x 86.0 to 114.0       258
+slab requests (``slab_request_*``)    north M5    x 86.7 to 94.6        34
+queries (``query_*``)                 south M5    x 53.0 to 62.3        98
+results (``result_*``)                south M5    x 95.1 to 109.1       147
+AHB-Lite (``ahb_*``)                  south M5    x 137.3 to 149.3      93
+scan (``scan_*``, ``test_mode``)      south M5    x 137.6 to 151.9      56
+clocks and resets                     south M5    x 138.0 to 144.6      4
 ===================================== ===== ===== ===================== =====
 
 The through-bus pins run in bit order up the two edges, with the valid bit
-lowest (y = 83.5 um), and ``through_out_data[i]`` lies at the same height
+lowest (y = 79.2 um), and ``through_out_data[i]`` lies at the same height
 as ``through_in_data[i]``. An M5 pin is 0.024 um wide and 0.084 um deep,
 and an M4 pin 0.200 um deep and 0.024 um wide.
 
@@ -63,7 +62,7 @@ Supply
 
 The block has one supply, VDD and VSS, with its supply pins on M9. Each
 net has 19 vertical stripes, 1.6 um wide, at a pitch of 10.8 um, running
-from y = 2.151 to 168.489 um. In ``route-8``'s abstract the VSS stripes
+from y = 2.151 to 164.169 um. In ``route-11``'s abstract the VSS stripes
 start at x = 5.9 um and the VDD stripes at x = 9.5 um (left edges), so
 VSS runs from 5.9 to 200.3 um and VDD from 9.5 to 203.9 um. A top grid
 joins them most simply by M9 straps on the same lines, which fixes each
@@ -72,21 +71,22 @@ The abstract has no antenna values, and the kit has no antenna rules.
 
 The specification allows 2% static drop per rail, shared between the block
 and the levels above it, since their drops add. The block's share is what
-``route-8`` measured, and the top's grid, from the bumps to the block's M9
+``route-11`` measured, and the top's grid, from the bumps to the block's M9
 stripes, gets the rest:
 
 =========== ======================================= ======================
-Rail        Block (``route-8``)                     Left for the top
+Rail        Block (``route-11``)                    Left for the top
 =========== ======================================= ======================
-VDD         1.02% (7.13 mV), at a port buffer       0.98% (6.9 mV)
-            near the north pins (124.7, 162.8 um)
-VSS         1.00% (7.00 mV), at a clock buffer in   1.00% (7.0 mV)
-            the top row, east of the slab pins
-            (135.1, 166.3 um)
+VDD         0.84% (5.85 mV), at a clock buffer      1.16% (8.1 mV)
+            near the top edge, east of the slab
+            pins (155.6, 159.0 um)
+VSS         0.80% (5.60 mV), at a clock-tree load   1.20% (8.4 mV)
+            cell in the row above that buffer
+            (155.6, 159.3 um)
 =========== ======================================= ======================
 
 Sign-off measured these with all 19 stripes of each net as ideal sources,
-at 88.5 mW on the workload at the typical corner, with 3 mW added for each
+at 89.2 mW on the workload at the typical corner, with 3 mW added for each
 SRAM because the fakeram views carry no power, so they are estimates. A
 top grid that leaves out any of the stripes, or feeds them unevenly, moves
 the block's own figure. The block was sized for about 1%, and in
@@ -102,13 +102,14 @@ Both clocks enter on the south edge, in the east group of pins.
 ======== ======== =============================== ================ ================
 Clock    Pin (um) Period                          Insertion, SS    Insertion, FF
 ======== ======== =============================== ================ ================
-``clk``  x 148.1  889 ps (func), 10 ns (test)     259 to 410 ps    165 to 273 ps
-``hclk`` x 143.2  2.5 ns (func), 10 ns (test)     44 to 50 ps      28 to 31 ps
+``clk``  x 144.6  889 ps (func), 10 ns (test)     275 to 453 ps    174 to 323 ps
+``hclk`` x 139.7  2.5 ns (func), 10 ns (test)     44 to 52 ps      28 to 32 ps
 ======== ======== =============================== ================ ================
 
-The insertion figures are the clock-tree arcs of the Liberty models of
-``route-8``. clk and hclk are asynchronous in every mode, and the block has
-no clock mux and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
+The insertion figures span the clock-tree arcs of ``route-11``'s Liberty
+models, from the lowest minimum to the highest maximum over both edges.
+clk and hclk are asynchronous in every mode, and the block has no clock mux
+and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
 Configuration accesses cross to clk by a four-phase handshake through
 two-flop synchronizers inside the block. In func the clk period must be
 less than half the hclk period. hclk may stop while no AHB access is in
@@ -116,8 +117,8 @@ progress. In the test modes both clocks run at 100 MHz (10 ns), still
 unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. In ``route-8`` sign-off put that mean
-at 376.3 ps at SS and 216.4 ps at FF for clk, and at 67.9 ps and 38.2 ps
+registers, not from the clock pin. In ``route-11`` sign-off put that mean
+at 385.5 ps at SS and 222.3 ps at FF for clk, and at 71.2 ps and 40.0 ps
 for hclk. The written SDC of each mode names the register whose clock pin
 stands for that mean, so a timing run of the block's netlist and SPEF with
 that SDC uses the same reference as sign-off did.
@@ -170,11 +171,11 @@ not defined. The first flop stage stands in a strip along the west edge and
 the second along the east edge, each flop level with its pin, so the top's
 hops to and from the block can be short.
 
-In ``route-8``, read on the views with the functional SDC, the block
-meets the 445 ps budget of the bus with 42.3 ps of setup slack at SS and
-14.6 ps of hold slack at FF on the west side (``through_in_data[323]``
-and ``through_in_valid``), and with 274.4 ps and 33.6 ps on the east side
-(runs/route_8.rst).
+In ``route-11``, read on the views with the functional SDC, the block
+meets the 445 ps budget of the bus with 14.4 ps of setup slack at SS and
+35.4 ps of hold slack at FF on the west side (``through_in_data[176]``
+and ``through_in_data[21]``), and with 175.1 ps and 43.9 ps on the east
+side (``through_out_data[152]`` and ``through_out_data[42]``).
 
 Placing two instances
 ---------------------
@@ -194,29 +195,25 @@ wire.
 
 For the M9 stripes of both instances to fall on one top grid of 10.8 um
 pitch, the instances' x offset must be a multiple of 10.8 um. Abutted at
-213.30 um they would be 8.1 um out of step. At 216.0 um (20 pitches) the
-gap between them is 2.7 um, enough for the straight hops and nothing else.
-At 237.6 um (22 pitches) it is 24.3 um, which leaves a channel for the
-top's own vertical wires and holds four top stripes of its own (VDD at
-214.7 and 225.5 um, VSS at 221.9 and 232.7 um from the west instance's
-origin).
+207.90 um they would be 2.7 um out of step. At 216.0 um (20 pitches) the
+gap between them is 8.1 um, which holds the straight hops and one top VSS
+stripe (211.1 um from the west instance's origin). At 237.6 um (22
+pitches) it is 29.7 um, which leaves a channel for the top's own vertical
+wires and holds five top stripes of its own (VSS at 211.1, 221.9 and
+232.7 um, VDD at 214.7 and 225.5 um from the west instance's origin).
 
-A top grid on the block's lines has two lines over every instance that the
-block does not carry. They must be left out there, because the abstract
-blocks M9 over the whole outline:
-
-- the VSS line at x = 211.1 to 212.7 um from the instance's origin, inside
-  its east edge;
-- the VDD line at x = -1.3 to 0.3 um, which reaches 0.3 um over its west
-  edge.
-
-At an offset of 216.0 um the east instance's VDD line at -1.3 um lies at
-214.7 um from the west instance's origin, so that spacing leaves no top
-stripe in the gap.
+A top grid on the block's lines has one line over every instance that the
+block does not carry, the VDD line at x = -1.3 to 0.3 um from the
+instance's origin, which reaches 0.3 um over its west edge. It must be left
+out there, because the abstract blocks M9 over the whole outline. At an
+offset of 216.0 um this line of the east instance lies at 214.7 um from the
+west instance's origin, which is why that gap holds no top VDD stripe. On
+the east side the block's last VDD stripe ends at 205.5 um and the next
+line, VSS at 211.1 um, is clear of the edge.
 
 ``make check-views`` links two instances chained this way with no wire
-between them. On ``route-8``'s views the models give the hop 457.7 ps of
-setup slack and 226.6 ps of hold slack at SS, and 684.9 ps and 114.2 ps at
+between them. On ``route-11``'s views the models give the hop 374.5 ps of
+setup slack and 267.7 ps of hold slack at SS, and 650.5 ps and 140.2 ps at
 FF. clk reaches both instances there at the same time and the hop has no
 wire, so these figures only show that the arcs join.
 
@@ -234,17 +231,18 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 26 holds
 only the hclk flops and is clocked by hclk, and every other chain by clk.
 
 ============ =============================== ========= ========
-Chains       Flops each (``route-8``)        Clock     Count
+Chains       Flops each (``route-11``)       Clock     Count
 ============ =============================== ========= ========
-0 to 24      494                             clk       25
-25           478                             clk       1
-26           68                              hclk      1
+0 to 24      468                             clk       25
+25           445                             clk       1
+26           70                              hclk      1
 ============ =============================== ========= ========
 
 The SDFH cell has only an inverted output and the chains shift through it,
 so a bit is inverted once by every flop it passes, and a chain of even
-length returns its input unchanged. Every chain of ``route-8`` has an even
-length.
+length returns its input unchanged. In ``route-11`` every chain has an even
+length but chain 25, so with its 445 flops ``scan_out[25]`` gives the
+complement of what entered ``scan_in[25]``.
 
 ============ ============ ============== =========================
 Mode         ``scan_en``  ``test_mode``  Clocks
@@ -341,55 +339,53 @@ The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 
 The SDC files name internal pins of ``pqs.v`` (the reference registers and
 the handshake registers of the configuration crossing), so they apply to
-that netlist and to no earlier one. On ``route-8``'s views, OpenSTA
-alone read ``pqs.v``, ``pqs_slow.spef`` and ``pqs_func.sdc`` with the
-kit's cell libraries and the fakeram views of one corner, one corner per
+that netlist and to no earlier one. On ``route-11``'s views, OpenSTA
+alone read ``pqs.v``, the SPEF of one corner and ``pqs_func.sdc`` with the
+kit's cell libraries and the fakeram views of that corner, one corner per
 session, and left no name unmatched. It gave:
 
 ====== ================= ================= ==================================
 Corner Setup, views      Hold, views       Sign-off on the same run
 ====== ================= ================= ==================================
-SS     +6.05 ps          +18.4 ps          +6.05 ps setup, +19.5 ps hold
-FF     +189.8 ps         +0.47 ps          +189.5 ps setup, +0.47 ps hold
+SS     -0.13 ps          +20.6 ps          +0.18 ps setup, +20.6 ps hold
+FF     +142.4 ps         +0.36 ps          +142.8 ps setup, +0.36 ps hold
 ====== ================= ================= ==================================
 
-The worst setup at SS and hold at FF are sign-off's own paths and
-figures. The hold path at SS is sign-off's too (``scan_in[16]`` into
-visibility entry 6's ``index_q[2]``), but its input delay starts 346.9 ps
-after the edge in the written SDC and 347.9 ps in sign-off, which gives the
-1.0 ps between them. The two count from different reference registers.
-Sign-off times each corner in a session of its own, so ``at_mean_arrival``
-names the register nearest that corner's mean. The written SDC serves both
-corners, and flow/views_sdc.tcl loads both, so it names the one register
-nearest the mean at SS and FF together. Each of these registers lies within
-0.1 ps of the mean at its corner, but their early and late arrivals differ:
+Every worst path on the views is sign-off's own. Both holds are the scan
+path from ``u_result.channel_q[61]`` into the scan input of
+``u_result.channel_q[55]``, and they agree with sign-off to 0.01 ps. Both
+setups run from ``slab_refill_valid`` into ``u_refill.buffer_beat_q[6]``,
+and the views time that input 0.31 ps worse than sign-off at SS and 0.45 ps
+worse at FF. Note that the views therefore show it 0.13 ps short at SS,
+where sign-off passes it. The paths that start or end at a port are the
+only ones that differ (the east through-bus hold at FF, for example, is
++43.9 ps on the views and +43.6 ps in sign-off), because the two count
+their port delays from different reference registers. Sign-off times each
+corner in a session of its own, so ``at_mean_arrival`` names the register
+nearest that corner's mean. The written SDC serves both corners, so it
+names the one register nearest the mean at SS and FF together. Sign-off's
+report does not name its registers, so for ``route-11`` we read only those
+of the written functional SDC, beside sign-off's mean:
 
-=========== ====== ================================================================ ========= ========
-SDC         Corner Reference register                                               Early, ps Late, ps
-=========== ====== ================================================================ ========= ========
-sign-off    SS     ``gen_projection[4].u_projection.gen_multiplier[1].carry_q[9]``  347.9     404.6
-written     SS     ``gen_projection[0].u_projection.gen_multiplier[1].sum_q[27]``   346.9     405.5
-sign-off    FF     ``gen_lane[0].u_lane.lerp_y_q[6]``                               201.1     231.8
-written     FF     ``gen_projection[0].u_projection.gen_multiplier[1].sum_q[27]``   200.9     232.1
-=========== ====== ================================================================ ========= ========
+====== ====== ================================================ ========= ======== ==============
+Clock  Corner Reference register in ``pqs_func.sdc``           Early, ps Late, ps Sign-off mean
+====== ====== ================================================ ========= ======== ==============
+clk    SS     ``gen_projection[2].u_projection.point_q[38]``   356.2     414.9    385.5 ps
+clk    FF     ``gen_projection[2].u_projection.point_q[38]``   206.6     238.2    222.3 ps
+hclk   SS     ``u_ahb_slave.config_address[6]``                64.3      78.2     71.2 ps
+hclk   FF     ``u_ahb_slave.config_address[6]``                36.6      43.4     40.0 ps
+====== ====== ================================================ ========= ======== ==============
 
-Every clk port delay counts from the reference's late arrival in a setup
-check and from its early arrival in a hold check. On the views, each clk
-input therefore has 0.9 ps less setup slack and 1.0 ps less hold slack than
-in sign-off at SS, and each clk output as much more. At FF the steps are
-0.3 ps for setup and 0.2 ps for hold, which gives the +189.8 against
-+189.5 ps of setup into ``slab_refill_ready``. The through-bus figures under
-Through bus were read on the views and carry the same steps. The hclk
-reference differs at SS only, by under 0.02 ps. In one-corner sessions on
-``route-8``'s final database each register gives the same arrivals as
-above, so the parasitics, derates, drivers and loads play no part. One SDC
-cannot name a different register at each corner, so the writer is left as
-it is.
+Every port delay counts from the reference's late arrival in a setup check
+and from its early arrival in a hold check. The through-bus figures under
+Through bus were read on the views and carry the same offsets from
+sign-off. One SDC cannot name a different register at each corner, so the
+writer is left as it is.
 
 The reading is not a make target; it was these commands, run with
 ``sta -no_init -exit`` in the views folder, with ``$lib`` the kit's NLDM
-folder, ``SS`` or ``FF`` for the corner, and the worst paths reported
-after them::
+folder, ``SS`` or ``FF`` for the corner, ``pqs_fast.spef`` in place of
+``pqs_slow.spef`` at FF, and the worst paths reported after them::
 
   foreach vt {R L SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -408,16 +404,24 @@ after them::
 Open items
 ----------
 
-The block is released as 1.0 from ``route-8``, which meets every
-sign-off target (runs/route_8.rst):
+Release 1.1 is not signed off. Sign-off of ``route-11`` ended in SIGNOFF
+FAIL, with 26 checks passing and the clock check failing:
 
-- Setup passes at SS with +6.1 ps, and hold in every mode with +0.47 ps at
-  FF, into an SRAM address pin; the SRAM arcs are typical-only estimates.
-- The port registers' clocks are within 34.5 ps of the mean at SS (limit
-  44.5 ps), so the port budgets hold as stated.
-- Register clock pins reach at most 57.8 ps of slew at TT (limit 60 ps).
+- In functional mode two of the 2,383 clk port registers are clocked
+  further from the mean than the 44.45 ps limit. The worst,
+  ``gen_projection[1].u_projection.horizontal_sum_q[26]`` (the first flop
+  of chain 12, behind ``scan_in[12]``), is clocked at 460.8 ps at SS, 75.3 ps
+  after the 385.5 ps mean, and lies 55.7 ps from the mean at TT and 45.9 ps
+  at FF. The other is ``vertical_sum_q[26]`` of the same unit, the last flop
+  of chain 11, at 458.9 ps at SS. The budgets of ``scan_in[12]`` and
+  ``scan_out[11]`` therefore do not hold as stated, and every other port's
+  do.
+- Setup passes at SS with +0.18 ps, and hold in every mode with +0.36 ps at
+  FF, on the scan path into ``u_result.channel_q[55]``. Paths through the
+  SRAMs rest on their typical-only views and are estimates.
+- Register clock pins reach at most 47.6 ps of slew at TT (limit 60 ps).
 - No pin is over the slew or capacitance limits.
-- The block's share of the drop is ``route-8``'s figure and rests on
+- The block's share of the drop is ``route-11``'s figure and rests on
   3 mW per SRAM; nothing in the flow checks the split with the top.
 - Whether the two through buses are chained, and at what spacing, is the
   SoC's choice, and the hop figures above have no wire in them.

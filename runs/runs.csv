@@ -56,3 +56,5 @@ route-9n,09876f0,route-9's routed database finished without the ECO: GDS and who
 eco-x,09876f0 + trial script,ECO detailed route of route-9's repair in a fresh session with the two DRT-1231 nets stripped (0 markers in 818 s),2,,,,,,0,,runs/route_10.rst
 route-10,339a75f,second 1.1 pass through the ECO to GDS and whole sign-off (SIGNOFF FAIL 24 passed: slack clocks and electrical fail only on pending rows that no longer stand; record open),2,86006,5.5,0.0,10.3,0,0,12491,runs/route_10.rst
 cts-x,339a75f + late-gate move check,tree stage and global route on route-10's placement with late-gate moves checked and put back (global route setup -2.7 ps; hold +15.0 ps at FF),2,,-2.7,-3.9,15.0,0,,,runs/route_10.rst
+route-11a,890d2bb,trial: the AHB repair with route-10's flow (no late-gate check) on 7 threads; placement equal to route-11's; stopped after global route (setup -164.0 ps),2,,-164.0,-2702.1,4.3,0,,,runs/route_11.rst
+route-11,339f640 (ECO and earlier stages from e7656ab by hash),1.1 with the AHB slave repair to GDS and whole sign-off with --record (SIGNOFF FAIL 26 passed: port skew 75.3 ps on 2 port registers; listed in pending),2,87307,0.2,0.0,0.4,0,0,12675,runs/route_11.rst

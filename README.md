@@ -11,7 +11,7 @@ west to east in two flop stages. Configuration is AHB-Lite on its own clock.
 
 Routed signal wires of run `route-8` (runs/route_8.rst), the release run,
 M2 to M7. The supply mesh on M8 and M9 is hidden. The same picture of
-1.1's `route-10` (runs/route_10.rst) is doc/images/routed_1_1.png.
+1.1's `route-11` (runs/route_11.rst) is doc/images/routed_1_1.png.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the unit boundaries in doc/units.rst, the test plan in
@@ -30,45 +30,44 @@ our own checks pass, and `--release` gives `SIGNOFF PASS pqs: 29 passed`.
 Its outline is 213.30 x 170.64 um. To rebuild it, clone the repository,
 check out f8a3c06, point build/ at an empty folder and run the same three
 commands; every stage database of route-8 repeated route-7b's by MD5.
-runs/signoff.csv still holds route-8's figures.
+Its recorded figures are in runs/signoff.csv at f8a3c06.
 
-**Release 1.1 is at its RTL freeze, and its flow passes every timing,
-clock and electrical item.** Each projection unit computes its 13 products
-on one multiplier and takes a point every 16 cycles (the specification,
-Projection; runs/synth_1_1.rst), which brings synthesis from 81,129 to
-74,254 cells. The RTL is frozen from commit a581de2 on, and with it the
-outline derived from that netlist: die 207.90 x 166.32 um (34,578 um2,
-5.0% under 1.0's 36,398 um2), core 202.50 x 162.00 um, fixed in the flow
-settings and held by the floorplan check (the specification, Floorplan).
-The locked bench, mutants and coverage pass on the frozen RTL, and the
-rate bench shows every stream at 1.0's pace or better, except unseen
-queries (16 cycles, the specification's interval) and a mix with many
-unseen queries at LANES = 8 (runs/rate_1.rst).
+**Release 1.1 is laid out but not signed off: port skew on two port
+registers is open.** Each projection unit computes its 13 products on one
+multiplier and takes a point every 16 cycles (the specification,
+Projection; runs/synth_1_1.rst). The outline is frozen: die 207.90 x 166.32
+um (34,578 um2, 5.0% under 1.0's 36,398 um2), core 202.50 x 162.00 um, held
+by the floorplan check. After the RTL freeze the AHB slave was repaired
+(890d2bb): a transfer whose address phase falls at the first hclk edge after
+`hresetn` rises is now held and served, and a write raises its request only
+once the synchronizer has shown that `hresetn` was high when its data was
+sampled, so a write cut by `hresetn` never commits the master's reset-time
+data. Writes take two more hclk cycles. The locked bench, gate simulation
+on both netlists, mutants and coverage pass on it.
 
-- The first pass, `route-9` (runs/route_9.rst, flow of 09876f0), cleared
-  global route once the bank channels were 16 um wide, and its ECO
-  stopped on DRT-1231 with 291 router markers.
-- The second pass, `route-10` (runs/route_10.rst), is `make signoff` of
-  commit 339a75f: the ECO routes in child sessions from a saved placed
-  database and recovers from DRT-1231 (it stopped once and routed clean
-  on the second attempt), and the tree stage copies a clock gate for a
-  single far register. It ends with `SIGNOFF FAIL pqs: 24 passed; failed:
-  slack, clocks, electrical; open: record`, where slack, clocks and
-  electrical fail only on the pending rows that route-9 had put there,
-  which were then taken out. Setup is +5.5 ps at SS, hold +10.3 ps at FF,
-  port skew 40.9 ps, clock-pin slew 51.2 ps at TT, no slew pin over, IR
-  drop 0.71%/0.77%, and our own checks pass. The flow on main is
-  route-10's.
+The figures below are from `route-11` (runs/route_11.rst), `make signoff
+SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` of commit 339f640 on 8 flow
+threads, whose stages up to the ECO came by equal stage hashes from the same
+command on e7656ab in a clean clone with an empty build/. It ended with
+`SIGNOFF FAIL pqs: 26 passed; failed: clocks`: port skew is 75.3 ps at SS
+(limit 44.5 ps) on two scan chain-end registers of projection 1, whose two
+sum gates came 50 ps late after routing. The miss is listed in
+signoff/pending. Every other item passes, with 0.2 ps of setup at SS and
+0.4 ps of hold at FF, and our own checks pass. `make views check-views`
+passed on its final database. runs/signoff.csv holds route-11's figures.
+The flow changes that route-11 brought are the tree stage's check on
+late-gate moves (acffdcc) and the threshold-voltage stage's hold swaps
+(339f640). The ECO and the swaps are flow stages of `make signoff`; there
+is no ECO script or patch outside the flow.
 
-What is open for 1.1 is its release run (one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone, `make views check-views`
-and `--release`), which also writes 1.1's figures to runs/signoff.csv
-(the pending row `pqs:record` until then). 1.1 is not signed off until
-that run passes. Until it does, 1.0 stays the release, the views and the
-integration notes are 1.0's, and the new die area is not yet a locked
-limit (the specification's ceiling is still 1.0's).
+What is open for 1.1: the port skew above, and then its release run (one
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone, `make views
+check-views` and `--release`). Until then 1.0 stays the release, the
+integration notes give 1.1's views as route-11 built them, and the new die
+area is not yet a locked limit (the specification's ceiling is still
+1.0's).
 
-| Target | Specification | 1.0, `route-8` | 1.1, `route-10` | 1.1 state |
+| Target | Specification | 1.0, `route-8` | 1.1, `route-11` | 1.1 state |
 |---|---|---|---|---|
 | Testbench on the RTL and both netlists | every run passes | bench 15 of 15, gatesim 22 of 22 | bench 15 of 15, gatesim 22 of 22 | passes |
 | Throughput, lane cycles per sample | at most 32 | 32.0 | 32.0 | passes |
@@ -77,20 +76,21 @@ limit (the specification's ceiling is still 1.0's).
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | passes |
 | Equivalence and RTL match | proved | pass | pass | passes |
 | Crossings and structure | listed schemes | pass | pass | passes |
-| Cells | at most 104,000 | 81,129 synthesized, 92,181 placed | 74,254 synthesized, 86,006 placed | passes |
-| Setup, 889 ps | no negative slack | +6.1 ps at SS | +5.5 ps at SS | passes |
-| Hold, all modes | no negative slack | +0.47 ps at FF | +10.3 ps at FF | passes |
-| Port skew | 44.5 ps | 34.5 ps at SS | 40.9 ps at SS | passes |
-| Clock-pin slew at TT | 60 ps | 57.8 ps | 51.2 ps | passes |
+| Cells | at most 104,000 | 81,129 synthesized, 92,181 placed | 74,043 synthesized, 87,307 placed | passes |
+| Setup, 889 ps | no negative slack | +6.1 ps at SS | +0.2 ps at SS | passes |
+| Hold, all modes | no negative slack | +0.47 ps at FF | +0.4 ps at FF | passes |
+| Port skew | 44.5 ps | 34.5 ps at SS | 75.3 ps at SS, 2 of 2,383 port registers | **fails**, listed |
+| Clock-pin slew at TT | 60 ps | 57.8 ps | 47.6 ps | passes |
 | Electrical | slew 320 ps, capacitance | 0 pins over | 0 pins over | passes |
-| Static IR drop | 2% per rail | VDD 1.02%, VSS 1.00% | VDD 0.71%, VSS 0.77% | passes |
+| Static IR drop | 2% per rail | VDD 1.02%, VSS 1.00% | VDD 0.84%, VSS 0.80% | passes |
 | DRC, routing, LVS, grid | clean | pass | pass | passes |
-| Power on the workload | figure only | 88.5 mW | 89.5 mW | measured |
-| SLVT share | at most 28% of cells | 5.09% | 5.21% | passes |
+| Power on the workload | figure only | 88.5 mW | 89.2 mW | measured |
+| SLVT share | at most 28% of cells | 5.09% | 5.23% | passes |
 | Slice placement after routing | none more than one row away | 2,626 registers, none moved | 2,626 registers, none moved | passes |
-| Scan shift through every chain | every chain shifts | 27 chains, 12,896 flops | 27 chains, 12,213 flops | passes |
+| Scan shift through every chain | every chain shifts | 27 chains, 12,896 flops | 27 chains, 12,215 flops | passes |
 | Outline | 5:4, 53% starting utilization, die at most 36,398 um2 | 213.30 x 170.64 um | 207.90 x 166.32 um, 52.5% | frozen |
-| ECO and GDS in `make signoff` | the flow runs to GDS | pass | pass (one DRT-1231 stop, routed on the second attempt) | passes |
+| ECO and GDS in `make signoff` | the flow runs to GDS | pass | pass (ECO routed on its first attempt) | passes |
+| Hand-off views | `make views check-views` | pass | pass | passes |
 | Release run | one clean `make signoff`, `make views`, `--release` | SIGNOFF PASS (28, then 29 with `--release`) | not made | open |
 
 ## Layout of the repository
@@ -125,14 +125,16 @@ lock,design,bench,mutants,coverage`, the rate bench at LANES 2, 4 and 8
 (`make rate`) with its failure on a projection held to 32 cycles (`make
 rate-bad`), and the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check, which
-also holds the frozen outline. It took 482 s on commit 40e0c86 from a clean
-clone with an empty HOME, beside a sign-off run on 6 threads.
+also holds the frozen outline. It took 702 s on commit aaaa2d2 from a clean
+clone with an empty HOME, beside two flow runs of 7 and 8 threads.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the whole
 `signoff run` and our own checks (scan shift, four-state, slice
 placement, SLVT and utilization, clock insertion and skew), in 1 h 58
 min in all on 8 flow threads in `route-8` (91 min to the GDS, 23 min of
-sign-off; `route-7` took 81 min to the GDS), and fails unless sign-off says SIGNOFF PASS and
+sign-off; `route-7` took 81 min to the GDS; `route-11` took 2 h 50 min
+to the GDS, beside a trial on 7 threads up to global route, and 47 min of
+sign-off), and fails unless sign-off says SIGNOFF PASS and
 every check passes. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 `make views` then writes the hand-off views from the final database, and
