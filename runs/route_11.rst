@@ -138,7 +138,10 @@ same gate had nothing earlier to take. The tree stage had estimated those
 two gates at 410.0 and 409.6 ps and put their moves up the tree back,
 because the moves gained under 2 ps on its estimate; after routing they
 came 50 ps later. Scan stitching by location then put a register of each
-at a chain end. The miss is listed in signoff/pending.
+at a chain end. The miss is listed in signoff/pending. With that row, on
+the same build, ``signoff run signoff/pqs.toml --only clocks -j 8`` gave::
+
+  OPEN  clocks       21 of 24 items passed, 1651 s
 
 ====================== ================================ ================================
 Item                   route-10                         route-11

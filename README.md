@@ -125,8 +125,8 @@ lock,design,bench,mutants,coverage`, the rate bench at LANES 2, 4 and 8
 (`make rate`) with its failure on a projection held to 32 cycles (`make
 rate-bad`), and the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check, which
-also holds the frozen outline. It took 702 s on commit aaaa2d2 from a clean
-clone with an empty HOME, beside two flow runs of 7 and 8 threads.
+also holds the frozen outline. It took 695 s on commit 2a231f4 from a clean
+clone with an empty HOME, beside a sign-off run on 8 threads.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the whole
 `signoff run` and our own checks (scan shift, four-state, slice
