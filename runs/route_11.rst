@@ -181,9 +181,16 @@ What is open
 ------------
 
 - Port skew on the two scan chain-end registers of projection 1's sum
-  gates. A fix must keep a late gated group's registers off the chain ends
-  at stitching, or bring such a gate in before routing; neither is in the
-  flow. ``--release`` was not run, since an open item stops it.
+  gates. Port-skew misses of route-6 and route-9n were chain ends in
+  gated groups too (visibility entries). A trial stitch on route-11's
+  placement that swapped each chain end with the nearest flop of its chain
+  on the ungated clock, within 40 flops of the serpentine order, still left
+  24 of the 52 clk chain ends gated: in the projection, lane and visibility
+  regions the nearest ungated flop lies 43 to 206 flops away, far across
+  the die. The fix therefore belongs on the routed database, where chain
+  ends can be reordered by their measured clock arrival, or in the tree
+  stage; neither is in the flow. ``--release`` was not run, since an open
+  item stops it.
 - Setup at SS has 0.2 ps and hold at FF 0.4 ps of margin.
 - The ECO's estimate was 53 ps better than its routed result in setup and
   11 ps in hold (review row T24).
