@@ -181,8 +181,9 @@ What is open
 ------------
 
 - Port skew on the two scan chain-end registers of projection 1's sum
-  gates. Port-skew misses of route-6 and route-9n were chain ends in
-  gated groups too (visibility entries). A trial stitch on route-11's
+  gates. The port-skew misses of route-6 and route-9n were registers of
+  visibility entries, which meet no port but through scan, so they were
+  chain ends in gated groups too. A trial stitch on route-11's
   placement that swapped each chain end with the nearest flop of its chain
   on the ungated clock, within 40 flops of the serpentine order, still left
   24 of the 52 clk chain ends gated: in the projection, lane and visibility
