@@ -179,9 +179,10 @@ An access gets an ERROR response and has no effect when:
 - it writes ``VOLUME`` or a coefficient, or writes ``CTRL`` with
   ``invalidate`` set, while ``CTRL.enable`` is set or ``STATUS.idle`` is
   clear, or writes ``CTRL`` with ``invalidate`` and ``enable`` both set;
-- clk is in reset when it starts (seen through a synchronizer, so a reset
-  that begins during the access may give either response, and then whether
-  a write took effect is not defined).
+- clk is in reset when it starts (except as Resets gives for both resets;
+  seen through a synchronizer, so a reset that begins during the access may
+  give either response, and then whether a write took effect is not
+  defined).
 
 ``hresetn`` reaches the slave through a two-flop synchronizer. From the
 fourth hclk edge after ``hresetn`` falls to the second edge after it rises,
@@ -280,7 +281,11 @@ Reset                     What is seen
                           ``ahb_hreadyout`` high; an access in progress is
                           abandoned (its write may or may not have taken
                           effect); the clk side and every other port run on
-both                      both of the above
+both                      both of the above. An access whose address phase
+                          falls at the first or second hclk edge after
+                          ``hresetn`` rises may get OKAY although clk is
+                          still in reset then. It is then served after clk
+                          has left reset.
 ========================= ===================================================
 
 In the first cycle after a reset ends, every port may be used. After

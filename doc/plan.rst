@@ -405,8 +405,9 @@ refill beats carry no tag: a core reset must empty the source's queue of
 requested pages too, or beats of old requests would fill new slots. The
 integration notes say so.
 
-While clk is in reset, the AHB slave answers every access with an ERROR
-response. While hclk is in reset, its request is low, so the clk side
+While clk is in reset, the AHB slave answers an access with an ERROR
+response, except as the interface specification gives for both resets
+(Resets). While hclk is in reset, its request is low, so the clk side
 completes or abandons the half-finished handshake on its own. An access that
 overlaps a clk reset may get either response, since the slave sees the reset
 through a synchronizer. An OKAY read returns correct data. Whether a write in
