@@ -22,18 +22,18 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 read_corner_libraries
-load_stage eco
+load_stage scan_ends
 restrict_cells
 read_built_constraints
 set block [ord::get_db_block]
 
-# Extraction of the ECO's database in a session of its own (eco.tcl's
-# extraction mode)
+# Extraction of the scan-end stage's database in a session of its own
+# (eco.tcl's extraction mode)
 set spef $flow_dir/eco_vt.spef
 set log $flow_dir/logs/eco_vt_extract.log
-if {[catch {exec env ECO_EXTRACT=[list eco $spef] openroad -exit -no_init -threads [ord::thread_count] \
+if {[catch {exec env ECO_EXTRACT=[list scan_ends $spef] openroad -exit -no_init -threads [ord::thread_count] \
     [file join [file dirname [info script]] eco.tcl] > $log 2>@1}]} {
-  error "eco_vt: extraction of eco failed (log $log)"
+  error "eco_vt: extraction of scan_ends failed (log $log)"
 }
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 file delete $spef

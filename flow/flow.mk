@@ -54,7 +54,7 @@ define openroad_stage
 endef
 
 .PHONY: synth outline floorplan place place-report global-route picture ci-flow ci-constraints ci-flow-bad early check-floorplan \
-  check-floorplan-bad cts route eco eco-vt finish gds gds-bad FORCE
+  check-floorplan-bad cts route eco scan-ends eco-vt finish gds gds-bad FORCE
 
 # Synthesis
 # The hash takes the RTL list from design.json, not the file, so a change to
@@ -193,12 +193,23 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash $(FLOW_DIR)/route.odb
 
 eco: $(FLOW_DIR)/eco.odb
 
-# Last setup misses by threshold-voltage swaps on the extracted ECO result;
-# no placement or routing changes
-$(FLOW_DIR)/eco_vt.hash: $(FLOW_DIR)/eco.hash FORCE
+# Scan chain ends that arrive far from the mean clock exchanged for
+# registers near it, on the extracted ECO result, with the changed nets
+# routed again
+$(FLOW_DIR)/scan_ends.hash: $(FLOW_DIR)/eco.hash FORCE
+	$(call hash_inputs,$< flow/scan_ends.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
+
+$(FLOW_DIR)/scan_ends.odb: $(FLOW_DIR)/scan_ends.hash $(FLOW_DIR)/eco.odb
+	$(call openroad_stage,scan_ends)
+
+scan-ends: $(FLOW_DIR)/scan_ends.odb
+
+# Last setup and hold misses by threshold-voltage swaps on the extracted
+# result; no placement or routing changes
+$(FLOW_DIR)/eco_vt.hash: $(FLOW_DIR)/scan_ends.hash FORCE
 	$(call hash_inputs,$< flow/eco_vt.tcl flow/eco.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS))
 
-$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.hash $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco_vt.odb: $(FLOW_DIR)/eco_vt.hash $(FLOW_DIR)/scan_ends.odb
 	$(call openroad_stage,eco_vt)
 
 eco-vt: $(FLOW_DIR)/eco_vt.odb
