@@ -103,7 +103,7 @@ Scan shift
 
 ``scan-shift`` writes the gate-level netlist of the stage's database
 without its physical-only cells, reads the chains from ``scan_chains.txt``
-and simulates the netlist in Verilator with ``test_mode`` and ``scan_en``
+(written by the stitch stage and again by the scan-end stage) and simulates the netlist in Verilator with ``test_mode`` and ``scan_en``
 high. Cell models are generated from the ASAP7 Liberty files by Yosys
 (``tb/scan/gen_cell_models.py``), which leaves out the integrated clock
 gates, so the generator writes those itself as a latch on the enable while

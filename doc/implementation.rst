@@ -116,7 +116,9 @@ location into 27 chains, one clock domain a chain, keeping each
 synchronizer's two stages together so that no chain ends on a first stage.
 ``route-3`` has 25 chains of 494 flops, one of 478 and the hclk chain of
 68, 12,896 flops in all, and the scan shift simulation passes through
-every chain with 6,928 bits compared (``make scan-shift``).
+every chain with 6,928 bits compared (``make scan-shift``). After the ECO, the
+scan-end stage exchanges chain ends whose clock arrives far from the mean
+(Scan chain ends, below).
 
 Slice placement
 ---------------
@@ -356,11 +358,60 @@ routes from the guides. The stage's database is the child's routed one. In
 ``route-10`` the first attempt stopped on one SI pin after 819 s and the
 second routed with no marker in 728 s (runs/route_10.rst).
 
+Scan chain ends
+---------------
+
+The first and the last register of each scan chain meet a port, so
+sign-off's port-skew check holds them within 44.5 ps of the mean clk
+arrival like every other port register. Stitching orders the chains by
+location before the tree exists, and in ``route-11`` the first register of
+chain 12 and the last of chain 11 sat behind projection 1's horizontal and
+vertical sum gates, which arrived 73 to 75 ps after the mean at SS once
+routed (runs/route_11.rst). The stage ``scan_ends`` (commit 1733ef7),
+between the ECO and the threshold-voltage stage, extracts the ECO's
+database and exchanges each clk chain end that lies more than 26.7 ps (60%
+of the limit) from the mean at SS or FF for the nearest register of the
+same chain within 20.0 ps (45%) at both corners, searching 120 positions
+in.
+
+A scan link is the path from one register's QN, or from ``scan_in``,
+through the buffers and inverters that drive only the next element, to the
+next SI, or to ``scan_out``. The stage moves only the first or the last pin
+of links, so every link keeps its cells and each chain keeps its length and
+its number of inversions:
+
+- a late last register L is followed by the new last register T from
+  position t: the link into position t+1 now starts at t-1, the link into
+  T starts at L, and the link to ``scan_out`` starts at T. T is taken only
+  where neither moved link gets an earlier launch than it had (2 ps
+  allowed), which keeps their hold;
+- a late first register is preceded by the new first register H from
+  position h: H's SI takes the link from ``scan_in``, the register after H
+  takes the link that fed H, and the old first register takes the link
+  that H drove. H is taken only where the first two of these links do
+  not capture later than they did (2 ps allowed). The third now captures
+  later than it did, so the
+  stage puts HB4xp67 hold buffers ahead of its SI until its hold slack,
+  with the changed nets unrouted, is over 10 ps at SS and FF (at most
+  four).
+
+The synchronizer stages keep their places. The hold buffers are legalized
+with every other cell locked, the changed nets are routed again in child
+sessions of the ECO's script, with the same retries on DRT-1231, and the
+result is extracted and reported (``scan_ends.txt``), with each chain end's
+arrival. The stage writes the chains' order to ``scan_chains.txt``, which
+the scan shift check reads. On route-11's ECO database (trial
+``route-11s``) it made ``gen_projection[0].sum_q[32]`` (+4.9 ps at SS)
+chain 12's first register, with two hold buffers ahead of the old one
+(39.5 ps of hold unrouted), and ``gen_lane[0].accumulator_q[70]``
+(-16.9 ps) chain 11's last. Eight nets were routed again with no marker in
+963 s, and every clk chain end then lay within 25.1 ps of the mean.
+
 Threshold-voltage ECO
 ---------------------
 
 What setup the ECO leaves is fixed by a stage of its own, ``eco_vt``
-(commit 9a73cae), between the ECO and finish. It extracts the ECO's
+(commit 9a73cae), now between the scan-end stage and finish. It extracts the ECO's
 database and swaps cells on the violating paths at SS to the next faster
 flavour of the same size (R to L to SL). In this kit the flavours share
 the site, the width and the pins, so no cell moves and no wire changes, and

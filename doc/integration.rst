@@ -225,8 +225,10 @@ Scan
 ----
 
 Every flop is a scan flop (ASAP7 SDFH). The chains are stitched by
-location after placement, so their order belongs to the layout, and the
-flow writes it with each run (``scan_chains.txt`` in the flow folder).
+location after placement, and after the ECO each chain end whose clock
+arrives far from the mean is exchanged for a register of the same chain
+near it, so their order belongs to the layout, and the flow writes it with
+each run (``scan_chains.txt`` in the flow folder).
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 26 holds
 only the hclk flops and is clocked by hclk, and every other chain by clk.
 
