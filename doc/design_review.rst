@@ -524,9 +524,17 @@ each case's state after the release run ``route-8``.
        in at global route (trials c6 and c6b, runs/route_6.rst). route-7
        measured 34.4 ps at SS, 27.0 ps at TT and 24.1 ps at FF, and ``route-8``
        34.5, 27.0 and 24.1 ps, with 0 of 2,382 port registers over
-       (runs/route_7.rst, runs/route_8.rst).
-     - Port skew at every corner from ``route-5`` to ``route-8``. Nothing
-       before sign-off compares port registers with the limit.
+       (runs/route_7.rst, runs/route_8.rst). In 1.1, ``route-11`` failed it
+       again with 75.3 ps at SS on two scan chain ends behind projection 1's
+       sum gates, which came 50 ps later once routed than the tree stage had
+       estimated (runs/route_11.rst). Since 1733ef7 the scan-end stage, after
+       the ECO, exchanges each clk chain end more than 26.7 ps from the mean
+       for a register of its chain within 20.0 ps, and ``route-12`` measured
+       26.6 ps at SS, 19.8 ps at TT and 16.7 ps at FF, with 0 of 2,383 port
+       registers over (runs/route_12.rst).
+     - Port skew at every corner from ``route-5`` on. The scan-end stage's
+       report gives every clk chain end's distance from the mean; nothing
+       before sign-off compares the other port registers with the limit.
    * - T19
      - The rounds could loop or stop short. Each round gives every open
        gate one cell, and a gate leaves at four cells, within 8 ps, or when
@@ -618,8 +626,9 @@ each case's state after the release run ``route-8``.
        (runs/route_10.rst). In ``route-11`` it estimated +21.6 ps of setup
        and +10.1 ps of FF hold and measured -31.1 and -1.3 ps, and
        ``eco_vt`` took them to +2.1 and +0.4 ps with 16 setup swaps and two
-       hold swaps (runs/route_11.rst). The gap between the ECO's estimate
-       and its measurement stays.
+       hold swaps (runs/route_11.rst). ``route-12``'s ECO estimated and
+       measured the same as route-11's (runs/route_12.rst). The gap between
+       the ECO's estimate and its measurement stays.
      - The ``eco:`` lines of the ECO log; setup and clock-pin slew at TT at
        sign-off, ``route-5`` to ``route-8``.
    * - T25

@@ -470,11 +470,18 @@ the worst hold from -93.9 to -31.1 ps and the DRC markers from 89 to none.
 Open items
 ----------
 
-``route-8`` is released as 1.0: ``make signoff`` gave ``SIGNOFF PASS
+``route-12`` is released as 1.1: ``make signoff`` gave ``SIGNOFF PASS
+pqs: 27 passed`` with our own checks passing, ``make views check-views``
+passed, and ``signoff run --release`` gave ``SIGNOFF PASS pqs: 28 passed`` with its
+release flag set (runs/route_12.rst). Its margins are thin: setup +1.2 ps
+at SS on ``slab_refill_valid`` into ``u_refill.buffer_beat_q[6]``, and hold
++0.7 ps at FF on a scan path into ``u_result.channel_q[55]``.
+
+``route-8`` was released as 1.0: ``make signoff`` gave ``SIGNOFF PASS
 pqs: 28 passed`` with our own checks passing, ``make views check-views``
 passed, and ``signoff run --release`` gave ``SIGNOFF PASS
 pqs: 29 passed`` with its release flag set (runs/route_8.rst).
-No target is open. What is left:
+No target is open. What is left from 1.0:
 
 - Thin margins: hold at FF +0.47 ps on ``u_sampler.read_word_q[1]`` into
   bank 3's SRAM ``addr_in[1]`` (the fakeram views are typical only, so this

@@ -12,9 +12,9 @@ These notes give what the chip integration needs to place, connect, time
 and test the block. The behaviour at the ports is defined in the interface
 specification, and the arithmetic, clocking and floorplan in the
 specification. Where a figure comes from a layout it names the run, and
-every such figure here is from ``route-11``, the run of Release 1.1
-(runs/route_11.rst), and from the views that ``make views`` built from its
-final database, unless an earlier run is named.
+every such figure here is from ``route-12``, the release run of Release
+1.1 (runs/route_12.rst), and from the views that ``make views`` built from
+its final database, unless an earlier run is named.
 
 Release 1.1 keeps every port of 1.0 and its behaviour but one rate: a
 stream of queries that no camera sees runs at one query every 16 cycles
@@ -29,7 +29,7 @@ The macro is a 207.90 x 166.32 um rectangle (5:4), with its origin at the
 lower-left corner. The core inside is 202.50 x 162.00 um, with margins of
 2.70 um at the sides and 2.16 um at top and bottom. Signal pins sit on the
 die edge, M5 pins on the north and south edges and M4 pins on the west and
-east edges. The table gives the spans of the pin centres in ``route-11``'s
+east edges. The table gives the spans of the pin centres in ``route-12``'s
 abstract, in um from the origin.
 
 ===================================== ===== ===== ===================== =====
@@ -62,7 +62,7 @@ Supply
 
 The block has one supply, VDD and VSS, with its supply pins on M9. Each
 net has 19 vertical stripes, 1.6 um wide, at a pitch of 10.8 um, running
-from y = 2.151 to 164.169 um. In ``route-11``'s abstract the VSS stripes
+from y = 2.151 to 164.169 um. In ``route-12``'s abstract the VSS stripes
 start at x = 5.9 um and the VDD stripes at x = 9.5 um (left edges), so
 VSS runs from 5.9 to 200.3 um and VDD from 9.5 to 203.9 um. A top grid
 joins them most simply by M9 straps on the same lines, which fixes each
@@ -71,11 +71,11 @@ The abstract has no antenna values, and the kit has no antenna rules.
 
 The specification allows 2% static drop per rail, shared between the block
 and the levels above it, since their drops add. The block's share is what
-``route-11`` measured, and the top's grid, from the bumps to the block's M9
+``route-12`` measured, and the top's grid, from the bumps to the block's M9
 stripes, gets the rest:
 
 =========== ======================================= ======================
-Rail        Block (``route-11``)                    Left for the top
+Rail        Block (``route-12``)                    Left for the top
 =========== ======================================= ======================
 VDD         0.84% (5.85 mV), at a clock buffer      1.16% (8.1 mV)
             near the top edge, east of the slab
@@ -106,7 +106,7 @@ Clock    Pin (um) Period                          Insertion, SS    Insertion, FF
 ``hclk`` x 139.7  2.5 ns (func), 10 ns (test)     44 to 52 ps      28 to 32 ps
 ======== ======== =============================== ================ ================
 
-The insertion figures span the clock-tree arcs of ``route-11``'s Liberty
+The insertion figures span the clock-tree arcs of ``route-12``'s Liberty
 models, from the lowest minimum to the highest maximum over both edges.
 clk and hclk are asynchronous in every mode, and the block has no clock mux
 and no divided clock. Only ``pqs_ahb_slave`` runs on hclk.
@@ -117,7 +117,7 @@ progress. In the test modes both clocks run at 100 MHz (10 ns), still
 unrelated.
 
 The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. In ``route-11`` sign-off put that mean
+registers, not from the clock pin. In ``route-12`` sign-off put that mean
 at 385.5 ps at SS and 222.3 ps at FF for clk, and at 71.2 ps and 40.0 ps
 for hclk. The written SDC of each mode names the register whose clock pin
 stands for that mean, so a timing run of the block's netlist and SPEF with
@@ -171,10 +171,10 @@ not defined. The first flop stage stands in a strip along the west edge and
 the second along the east edge, each flop level with its pin, so the top's
 hops to and from the block can be short.
 
-In ``route-11``, read on the views with the functional SDC, the block
-meets the 445 ps budget of the bus with 14.4 ps of setup slack at SS and
+In ``route-12``, read on the views with the functional SDC, the block
+meets the 445 ps budget of the bus with 14.5 ps of setup slack at SS and
 35.4 ps of hold slack at FF on the west side (``through_in_data[176]``
-and ``through_in_data[21]``), and with 175.1 ps and 43.9 ps on the east
+and ``through_in_data[21]``), and with 175.1 ps and 44.0 ps on the east
 side (``through_out_data[152]`` and ``through_out_data[42]``).
 
 Placing two instances
@@ -212,7 +212,7 @@ the east side the block's last VDD stripe ends at 205.5 um and the next
 line, VSS at 211.1 um, is clear of the edge.
 
 ``make check-views`` links two instances chained this way with no wire
-between them. On ``route-11``'s views the models give the hop 374.5 ps of
+between them. On ``route-12``'s views the models give the hop 374.5 ps of
 setup slack and 267.7 ps of hold slack at SS, and 650.5 ps and 140.2 ps at
 FF. clk reaches both instances there at the same time and the hop has no
 wire, so these figures only show that the arcs join.
@@ -233,7 +233,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 26 holds
 only the hclk flops and is clocked by hclk, and every other chain by clk.
 
 ============ =============================== ========= ========
-Chains       Flops each (``route-11``)       Clock     Count
+Chains       Flops each (``route-12``)       Clock     Count
 ============ =============================== ========= ========
 0 to 24      468                             clk       25
 25           445                             clk       1
@@ -242,7 +242,7 @@ Chains       Flops each (``route-11``)       Clock     Count
 
 The SDFH cell has only an inverted output and the chains shift through it,
 so a bit is inverted once by every flop it passes, and a chain of even
-length returns its input unchanged. In ``route-11`` every chain has an even
+length returns its input unchanged. In ``route-12`` every chain has an even
 length but chain 25, so with its 445 flops ``scan_out[25]`` gives the
 complement of what entered ``scan_in[25]``.
 
@@ -341,7 +341,7 @@ The platform has one set of extraction rules, so ``pqs_slow.spef`` and
 
 The SDC files name internal pins of ``pqs.v`` (the reference registers and
 the handshake registers of the configuration crossing), so they apply to
-that netlist and to no earlier one. On ``route-11``'s views, OpenSTA
+that netlist and to no earlier one. On ``route-12``'s views, OpenSTA
 alone read ``pqs.v``, the SPEF of one corner and ``pqs_func.sdc`` with the
 kit's cell libraries and the fakeram views of that corner, one corner per
 session, and left no name unmatched. It gave:
@@ -349,31 +349,31 @@ session, and left no name unmatched. It gave:
 ====== ================= ================= ==================================
 Corner Setup, views      Hold, views       Sign-off on the same run
 ====== ================= ================= ==================================
-SS     -0.13 ps          +20.6 ps          +0.18 ps setup, +20.6 ps hold
-FF     +142.4 ps         +0.36 ps          +142.8 ps setup, +0.36 ps hold
+SS     -0.08 ps          +21.1 ps          +1.22 ps setup, +21.1 ps hold
+FF     +142.4 ps         +0.73 ps          +142.6 ps setup, +0.73 ps hold
 ====== ================= ================= ==================================
 
 Every worst path on the views is sign-off's own. Both holds are the scan
 path from ``u_result.channel_q[61]`` into the scan input of
 ``u_result.channel_q[55]``, and they agree with sign-off to 0.01 ps. Both
 setups run from ``slab_refill_valid`` into ``u_refill.buffer_beat_q[6]``,
-and the views time that input 0.31 ps worse than sign-off at SS and 0.45 ps
-worse at FF. Note that the views therefore show it 0.13 ps short at SS,
+and the views time that input 1.30 ps worse than sign-off at SS and 0.20 ps
+worse at FF. Note that the views therefore show it 0.08 ps short at SS,
 where sign-off passes it. The paths that start or end at a port are the
 only ones that differ (the east through-bus hold at FF, for example, is
-+43.9 ps on the views and +43.6 ps in sign-off), because the two count
++44.0 ps on the views and +43.9 ps in sign-off), because the two count
 their port delays from different reference registers. Sign-off times each
 corner in a session of its own, so ``at_mean_arrival`` names the register
 nearest that corner's mean. The written SDC serves both corners, so it
 names the one register nearest the mean at SS and FF together. Sign-off's
-report does not name its registers, so for ``route-11`` we read only those
+report does not name its registers, so for ``route-12`` we read only those
 of the written functional SDC, beside sign-off's mean:
 
 ====== ====== ================================================ ========= ======== ==============
 Clock  Corner Reference register in ``pqs_func.sdc``           Early, ps Late, ps Sign-off mean
 ====== ====== ================================================ ========= ======== ==============
-clk    SS     ``gen_projection[2].u_projection.point_q[38]``   356.2     414.9    385.5 ps
-clk    FF     ``gen_projection[2].u_projection.point_q[38]``   206.6     238.2    222.3 ps
+clk    SS     ``gen_projection[2].u_projection.point_q[38]``   356.1     414.8    385.5 ps
+clk    FF     ``gen_projection[2].u_projection.point_q[38]``   206.5     238.2    222.3 ps
 hclk   SS     ``u_ahb_slave.config_address[6]``                64.3      78.2     71.2 ps
 hclk   FF     ``u_ahb_slave.config_address[6]``                36.6      43.4     40.0 ps
 ====== ====== ================================================ ========= ======== ==============
@@ -406,24 +406,22 @@ folder, ``SS`` or ``FF`` for the corner, ``pqs_fast.spef`` in place of
 Open items
 ----------
 
-Release 1.1 is not signed off. Sign-off of ``route-11`` ended in SIGNOFF
-FAIL, with 26 checks passing and the clock check failing:
+Release 1.1 is signed off: ``make signoff`` of ``route-12`` ended in
+``SIGNOFF PASS``, and ``--release`` passed in the same clone
+(runs/route_12.rst). What the integration should know:
 
-- In functional mode two of the 2,383 clk port registers are clocked
-  further from the mean than the 44.45 ps limit. The worst,
-  ``gen_projection[1].u_projection.horizontal_sum_q[26]`` (the first flop
-  of chain 12, behind ``scan_in[12]``), is clocked at 460.8 ps at SS, 75.3 ps
-  after the 385.5 ps mean, and lies 55.7 ps from the mean at TT and 45.9 ps
-  at FF. The other is ``vertical_sum_q[26]`` of the same unit, the last flop
-  of chain 11, at 458.9 ps at SS. The budgets of ``scan_in[12]`` and
-  ``scan_out[11]`` therefore do not hold as stated, and every other port's
-  do.
-- Setup passes at SS with +0.18 ps, and hold in every mode with +0.36 ps at
+- In functional mode every clk port register, scan chain ends included, is
+  clocked within 26.6 ps of the mean at SS (limit 44.45 ps), the worst being
+  ``u_refill.beat_q[2]`` at 412.1 ps against 385.5 ps; at TT it is 19.8 ps
+  and at FF 16.7 ps. The flow moves scan chain ends that arrive far from the
+  mean after the ECO, so which register ends each chain can change from one
+  run to the next; ``scan_chains.txt`` of each run gives the order.
+- Setup passes at SS with +1.22 ps, and hold in every mode with +0.73 ps at
   FF, on the scan path into ``u_result.channel_q[55]``. Paths through the
   SRAMs rest on their typical-only views and are estimates.
 - Register clock pins reach at most 47.6 ps of slew at TT (limit 60 ps).
 - No pin is over the slew or capacitance limits.
-- The block's share of the drop is ``route-11``'s figure and rests on
+- The block's share of the drop is ``route-12``'s figure and rests on
   3 mW per SRAM; nothing in the flow checks the split with the top.
 - Whether the two through buses are chained, and at what spacing, is the
   SoC's choice, and the hop figures above have no wire in them.

@@ -202,7 +202,7 @@ run.
 
 The layout picture of route-10 (``flow/picture.tcl`` with
 ``PICTURE_KIND=routing`` on its final database) is
-doc/images/routed_1_1.png.
+doc/images/routed_1_1.png at commit b776691; later runs replaced it.
 
 Trial cts-x: checking the tree stage's late-gate moves
 ------------------------------------------------------

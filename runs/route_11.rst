@@ -175,7 +175,7 @@ route-11's final database and read them with two instances of the block::
 
 The layout picture of route-11 (``flow/picture.tcl`` with
 ``PICTURE_KIND=routing`` on its final database) is
-doc/images/routed_1_1.png.
+doc/images/routed_1_1.png at commit 2a231f4; later runs replaced it.
 
 What is open
 ------------

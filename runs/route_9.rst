@@ -196,7 +196,7 @@ RTL.
 
 The layout picture of route-9n (``flow/picture.tcl`` with
 ``PICTURE_KIND=routing`` on its final database) is
-doc/images/routed_1_1.png.
+doc/images/routed_1_1.png at commit 05cc849; later runs replaced it.
 
 What is open for closure
 ------------------------

@@ -58,3 +58,5 @@ route-10,339a75f,second 1.1 pass through the ECO to GDS and whole sign-off (SIGN
 cts-x,339a75f + late-gate move check,tree stage and global route on route-10's placement with late-gate moves checked and put back (global route setup -2.7 ps; hold +15.0 ps at FF),2,,-2.7,-3.9,15.0,0,,,runs/route_10.rst
 route-11a,890d2bb,trial: the AHB repair with route-10's flow (no late-gate check) on 7 threads; placement equal to route-11's; stopped after global route (setup -164.0 ps),2,,-164.0,-2702.1,4.3,0,,,runs/route_11.rst
 route-11,339f640 (ECO and earlier stages from e7656ab by hash),1.1 with the AHB slave repair to GDS and whole sign-off with --record (SIGNOFF FAIL 26 passed: port skew 75.3 ps on 2 port registers; listed in pending),2,87307,0.2,0.0,0.4,0,0,12675,runs/route_11.rst
+route-11s,44a2063 (ECO and earlier stages of route-11 by hash),trial: the scan-end stage on route-11's ECO database to GDS and whole sign-off with --record in the clone (SIGNOFF PASS 27 passed; port skew 26.6 ps at SS),2,87309,1.2,0.0,0.7,0,0,12676,runs/route_12.rst
+route-12,44a2063 (synthesis to the ECO at 72dc6a3 in the same clone from an empty build; equal stage hashes),1.1 release run: scan-end stage to GDS and whole sign-off with --record (SIGNOFF PASS 27 passed; port skew 26.6 ps at SS),2,87309,1.2,0.0,0.7,0,0,12676,runs/route_12.rst
