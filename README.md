@@ -129,8 +129,8 @@ lock,design,bench,mutants,coverage`, the rate bench at LANES 2, 4 and 8
 (`make rate`) with its failure on a projection held to 32 cycles (`make
 rate-bad`), and the flow through placement with its constraint checks,
 `signoff run --early` on the placed database and the floorplan check, which
-also holds the frozen outline. It took 763 s on commit 5f1dabc from a clean
-clone with an empty HOME, beside two flow runs on 8 threads.
+also holds the frozen outline. It took 725 s on commit be0ae20 from a clean
+clone with an empty HOME, with the machine otherwise idle.
 
 `make signoff` rebuilds the design from synthesis to GDS, runs the whole
 `signoff run` and our own checks (scan shift, four-state, slice
